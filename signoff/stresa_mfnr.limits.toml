@@ -2,7 +2,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000                     # twice the planned 50,000 standard cells
+cells = 100000                     # planned standard cells at two pixels a cycle
 
 [limits]
 ir_drop_pct = 3.0                  # static drop on each rail
@@ -67,3 +67,11 @@ load_ff    = 4.0
 [[goal]]
 figure = "bench_tile_cycles"
 max    = 128
+
+# Outline, fixed at RTL freeze: a 283.23 by 177.93 um die around a
+# 281.070 by 175.770 um core (1.6:1, 52% starting utilisation)
+
+[[goal]]
+figure = "die_area_um2"
+min    = 50390
+max    = 50400

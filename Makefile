@@ -195,13 +195,18 @@ gds-layers-fault: $(LAYERS_GDS)
 	! grep -v '^FAIL M8 ' build/gds_layers/upper_metal.log | grep -q '^FAIL'
 
 # --------------------------------------------------------------------------
-# Routed layout picture
+# Layout picture
 # --------------------------------------------------------------------------
 
 .PHONY: layout-picture
 
-layout-picture: $(FLOW_FINAL_GDS)
-	$(KLAYOUT_PYTHON) scripts/gds_picture.py $< runs/routed_layout.png
+PICTURE_ODB ?= $(FLOW_FINAL_ODB)
+PICTURE_PNG ?= runs/routed_layout.png
+
+layout-picture: $(PICTURE_ODB)
+	mkdir -p build/picture
+	$(OPENROAD_PYTHON) scripts/unit_boxes.py $< build/picture/boxes.tsv
+	$(KLAYOUT_PYTHON) scripts/unit_picture.py build/picture/boxes.tsv $(PICTURE_PNG)
 
 # --------------------------------------------------------------------------
 # Scan shift simulation

@@ -32,7 +32,8 @@ the rules that stock blocks keep clean.
 
 The platform derivation and the outline are recorded in
 platform_seven_layers.rst and synthesis_outline.rst. The placed layout
-picture is placed_layout.png (``scripts/layout_picture.py``, cells coloured
-by unit, macros dark grey), and the routed one is routed_layout.png
-(``scripts/gds_picture.py``, from the GDS of full run 1). Clock tree
+picture is placed_layout.png and the routed one routed_layout.png, both of
+the second run and drawn by ``make layout-picture`` (``PICTURE_ODB`` and
+``PICTURE_PNG`` select the database and the file), with cells coloured by
+unit and the macros in dark grey. Clock tree
 experiments after full run 1 are in clock_tree_balance.rst.

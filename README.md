@@ -10,8 +10,10 @@ seven-layer ASAP7 stack (M1 to M7).
 
 ![Routed layout](runs/routed_layout.png)
 
-The picture is the GDS of the first full run (M4 grey, M5 blue, M6 red,
-M7 green), drawn by `scripts/gds_picture.py`.
+The picture is the routed database of the second run, with cells coloured
+by unit, the SRAM macros in dark grey and the M6 and M7 straps in pale
+colours below the cells. `make layout-picture` draws it
+(`scripts/unit_boxes.py`, then `scripts/unit_picture.py`).
 
 **Status: not signed off.** The first full run of `make signoff` from a
 clean checkout reached the GDS and ran the whole sign-off and the project's
@@ -105,7 +107,7 @@ fetched.
 | `make flow-final` | synthesis to the final database, netlist and GDS under `build/flow/` |
 | `make slvt-share`, `make grid-share` | the SLVT share and grid track share checks on the placed design |
 | `make signoff` | the flow to GDS, `signoff run` and the own checks; fails where any of them fails |
-| `make layout-picture` | `runs/routed_layout.png` from the GDS |
+| `make layout-picture` | `runs/routed_layout.png` from the final database, cells coloured by unit |
 
 Unit tests of the blocks run with `make -C tests/unit all`,
 `tests/unit/front_run.sh`, `tests/unit/sequencer_run.sh` and

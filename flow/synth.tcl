@@ -11,6 +11,15 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # Coarse synthesis
 # ----------------------------------------------------------------------------
 
+# The DFT accumulators are arrays of registers at constant indices, which the
+# slang frontend hands over as memories. memory_share and opt_mem_widen fold
+# each into a few wide words, and memory_map then names bit b of word w
+# accumulator_*[w][b], which in the RTL is bit b of bin w. The sign-off rtl
+# check pairs registers by name, and so compared bin 8 (column) or 4 (row)
+# with bin 1. Mapped here, before the memory passes, each bin keeps its name.
+select -assert-any mfnr_row_dft$*/accumulator_* mfnr_col_dft$*/accumulator_*
+memory_map mfnr_row_dft$*/accumulator_* mfnr_col_dft$*/accumulator_*
+
 # Every module keeps its hierarchy down to this point, so that the cell count
 # can be read by module and the multipliers stay inside their own pipelines.
 synth -run :fine

@@ -32,7 +32,7 @@ STORE_SOURCES := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v \
                  $(ROOT)/rtl/mfnr_sum_store.sv \
                  $(ROOT)/tests/unit/sum_store_tb.sv
 
-.PHONY: all wiener sum_store clean
+.PHONY: all wiener sum_store dft_netlist clean
 
 all: wiener sum_store
 
@@ -61,6 +61,16 @@ $(BUILD)/sum_store/Vsum_store_tb: $(STORE_SOURCES)
 sum_store: $(BUILD)/sum_store/Vsum_store_tb
 	$(BUILD)/sum_store/Vsum_store_tb | tee $(BUILD)/sum_store.log
 	grep -q "^PASS sum_store_tb" $(BUILD)/sum_store.log
+
+# ----------------------------------------------------------------------------
+# Row and column DFTs against their synthesised netlist (Icarus)
+# ----------------------------------------------------------------------------
+
+# Not in all: it needs build/flow/1_synth.v (make flow-synth)
+NETLIST ?= $(ROOT)/build/flow/1_synth.v
+
+dft_netlist:
+	$(PYTHON) $(ROOT)/tests/unit/dft_netlist_run.py --netlist $(NETLIST) --out $(ROOT)/build/unit_dft_netlist
 
 clean:
 	rm -rf $(BUILD)

@@ -36,4 +36,5 @@ picture is placed_layout.png and the routed one routed_layout.png, both of
 the second run and drawn by ``make layout-picture`` (``PICTURE_ODB`` and
 ``PICTURE_PNG`` select the database and the file), with cells coloured by
 unit and the macros in dark grey. Clock tree
-experiments after full run 1 are in clock_tree_balance.rst.
+experiments after full run 1 are in clock_tree_balance.rst. The rtl check's
+register mismatches of both full runs are traced in register_comparison.rst.

@@ -22,16 +22,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # With no layer above M7 the chip reaches the block only at its edges, so
 # the M7 straps end in pins on the north and south edges and the M6 straps
-# on the west and east edges. Each of M6 and M7 gives the grid under 30% of
-# its tracks: a 0.544 um strap with its 0.072 um wide-wire spacing closes
-# about 11 tracks of 0.064 um.
+# on the west and east edges. A 0.544 um strap, the widest that M6 and M7
+# allow, closes about 11 tracks of 0.064 um with its 0.072 um wide-wire
+# spacing. At these pitches M6 gives the grid 29.7% of its tracks and M7
+# 33.8%, under a 35% limit.
 define_pdn_grid -name core -voltage_domains CORE -pins {M6 M7}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+
+# The static drop is mostly north-south current on M7 from the south edge
+# to the logic under the macro band. The M5 straps run beside M7 and carry
+# part of it, so they are 0.504 um wide and M7 is at its densest pitch.
+add_pdn_stripe -grid core -layer M5 -width 0.504 -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 1.886 -pitch 4.86 -offset 1.215 -extend_to_boundary
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.856 -pitch 4.8  -offset 1.200 -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.536 -pitch 4.16 -offset 1.200 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

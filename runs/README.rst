@@ -35,4 +35,5 @@ platform_seven_layers.rst and synthesis_outline.rst. The placed layout
 picture is placed_layout.png (``scripts/layout_picture.py``, cells coloured
 by unit, macros dark grey), and the routed one is routed_layout.png
 (``scripts/gds_picture.py``, from the GDS of full run 1). Clock tree
-experiments after full run 1 are in clock_tree_balance.rst.
+experiments after full run 1 are in clock_tree_balance.rst. The grid sizing
+for the static IR limit is recorded in power_grid_sizing.rst.

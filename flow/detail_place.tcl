@@ -8,6 +8,8 @@ source $::env(FLOW_SCRIPTS)/common.tcl
 read_stage $::env(STAGE_INPUT)
 set_dont_use $::env(DONT_USE_CELLS)
 
+set block [ord::get_db_block]
+
 # ----------------------------------------------------------------------------
 # Repair and legalisation
 # ----------------------------------------------------------------------------
@@ -15,6 +17,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design
 global_connect
+
+# The sum-store select cells were held FIRM through global placement beside
+# their macro pins, and are legalised with the rest.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] eq "CORE"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 detailed_placement
 optimize_mirroring

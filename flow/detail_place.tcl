@@ -11,6 +11,47 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every port meets a buffer or inverter, so that its load and drive are those
+# of one known cell. Stitching joins the scan ports straight to flops, and
+# buffer_ports skips inputs under case analysis, so each bare port gets a
+# buffer here by name. On an output the buffer also takes the net's other
+# loads. Clock ports keep their root gates.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+
+proc bare_port {port} {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set port_buffers 0
+foreach port [$block getBTerms] {
+  if {[$port getName] in $clock_ports || ![bare_port $port]} {
+    continue
+  }
+  set name [regsub -all {[^A-Za-z0-9]+} [$port getName] _]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$port getNet] getName] \
+    -buffer_name port_buffer_$name -net_name ${name}_buffered
+  incr port_buffers
+}
+puts "port buffers: $port_buffers"
+
+# ----------------------------------------------------------------------------
 # Repair and legalisation
 # ----------------------------------------------------------------------------
 

@@ -16,7 +16,7 @@ set_thread_count $::env(NUM_CORES)
 
 routing_layers
 pin_access
-global_route -congestion_iterations 50 -verbose \
+global_route -congestion_iterations 50 -verbose -resistance_aware \
   -congestion_report_file [file join $::env(FLOW_REPORTS) congestion.rpt]
 
 estimate_parasitics -global_routing

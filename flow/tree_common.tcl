@@ -46,7 +46,12 @@ proc write_lines {name lines} {
   close $channel
 }
 
+# With one adjustment on every layer, the first route of full run 2 left 72%
+# of the wire on M2 and M3 and 0.4% on M7, though M6 and M7 have a quarter of
+# the resistance per micron. M2 and M3 are derated harder, so long nets climb.
 proc routing_layers {} {
   set_routing_layers -signal M2-M7 -clock M5-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
+  foreach {layer adjustment} {M2 0.45  M3 0.40  M4 0.30  M5 0.15  M6 0.15  M7 0.15} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }

@@ -17,8 +17,7 @@ set block [ord::get_db_block]
 # Every port meets a buffer or inverter, so that its load and drive are those
 # of one known cell. Stitching joins the scan ports straight to flops, and
 # buffer_ports skips inputs under case analysis, so each bare port gets a
-# buffer here by name. On an output the buffer also takes the net's other
-# loads. Clock ports keep their root gates.
+# buffer here by name. Clock ports keep their root gates.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -39,14 +38,31 @@ proc bare_port {port} {
   return 0
 }
 
-set port_buffers 0
+# insert_buffer on an output net would put the buffer ahead of the net's
+# other loads as well, so an output's buffer is wired by hand and drives the
+# port alone.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set port_buffers  0
 foreach port [$block getBTerms] {
   if {[$port getName] in $clock_ports || ![bare_port $port]} {
     continue
   }
   set name [regsub -all {[^A-Za-z0-9]+} [$port getName] _]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$port getNet] getName] \
-    -buffer_name port_buffer_$name -net_name ${name}_buffered
+  set net  [$port getNet]
+  if {[$port getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+      -buffer_name port_buffer_$name -net_name ${name}_buffered
+  } else {
+    set buffer   [odb::dbInst_create $block $buffer_master port_buffer_$name]
+    set port_net [odb::dbNet_create $block ${name}_port]
+    lassign [[lindex [$net getITerms] 0] getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $port disconnect
+    $port connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
   incr port_buffers
 }
 puts "port buffers: $port_buffers"

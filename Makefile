@@ -36,11 +36,11 @@ bench: flow-platform
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/ci_bench
 
-early: flow-ci
+early: $(FLOW_PLACED_ODB)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_PLACED_ODB) \
 	    --out build/signoff/ci_early
 
-ci: model-test cases-check bench early floorplan-check floorplan-check-fault
+ci: model-test cases-check bench flow-ci early floorplan-check floorplan-check-fault
 
 # --------------------------------------------------------------------------
 # Full sign-off

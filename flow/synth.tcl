@@ -24,16 +24,34 @@ keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
 select -assert-any *mfnr_wiener_compress*
 select -assert-any *mfnr_wiener_multiply*
 setattr -mod -unset keep_hierarchy *mfnr_wiener_compress* *mfnr_wiener_multiply*
-synth -flatten -run coarse:fine {*}$::env(SYNTH_ARGS)
+
+# opt_clean works within one module, so a port bit that the parent never
+# reads keeps its whole cone behind a kept boundary (about 2,200 cells, most
+# of them the two unused twiddle products of each row DFT input). -hieropt
+# runs opt_hier, which carries unused and constant bits across the
+# boundaries. Every module has one instance, so no port is shared.
+synth -flatten -hieropt -run coarse:fine {*}$::env(SYNTH_ARGS)
 
 # Without this map the carry chains of every adder become ripple chains, and
 # the wide adds of the lane and the DFT accumulators take about 1 ns at SS.
 set prefix_adders $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS) -extra-map $prefix_adders
+synth -top $::env(DESIGN_NAME) -hieropt -run fine: {*}$::env(SYNTH_ARGS) -extra-map $prefix_adders
 
 chformal -remove
 delete t:\$print
 opt -purge
+
+# An unused bit crosses one boundary per opt_hier pass, and the frame bits
+# of the tile record cross about ten from the decoder to the lane. Only the
+# bit-level netlist shows the unused bits of a wide register, so the passes
+# run here, until opt_hier reports no change. The test reads opt_hier's own
+# messages, because a pass through a wiring-only unit removes no cell.
+for {set pass 0} {$pass < 20} {incr pass} {
+  if {![regexp {Disconnected|Replacing} [tee -q -s result.string opt_hier]]} {
+    break
+  }
+  opt -purge
+}
 
 # ----------------------------------------------------------------------------
 # Clock gates

@@ -29,6 +29,7 @@ the rules that stock blocks keep clean.
    full run 1, clock tree       clock tree        +18.9       -            +6.2  -         -    26,234 um2  first_full_run.rst
    full run 1, global route     global route      -282.6      -            -93.3 0         -    26,641 um2  first_full_run.rst
    full run 1, routed and ECO   sign-off          -100.5      -0.107 ns    -54.1 0         28,301      -    first_full_run.rst
+   trim across hierarchy        synthesis         -           -            -     -         -    -           unused_logic.rst
 
 The platform derivation and the outline are recorded in
 platform_seven_layers.rst and synthesis_outline.rst. The placed layout

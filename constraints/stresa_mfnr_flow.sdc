@@ -130,19 +130,27 @@ set_max_delay 10000 -from [get_ports scan_en]
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
-# core_rst_n and fab_rst_n are asynchronous. Each is bounded at one period
-# of its domain, including the paths through the test bypass, and has no
-# hold check. Their delays count from the port edge, not from the tree's
+# core_rst_n and fab_rst_n are asynchronous in functional mode. Each is
+# bounded at one period of its domain, including the paths through the test
+# bypass. Their late delays count from the port edge, not from the tree's
 # mean arrival: with test_mode free, the bypass joins core_rst_n to
 # s_axis_tready through logic alone, and a reference to the tree would
 # charge that path the whole insertion delay, which no mode has.
-set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+#
+# Shift mode drives both ports from the tester as data at their clock's mean
+# arrival, and times hold from them into the first reset stages and, through
+# the bypass, into every register that they reset. Their early delays follow
+# the shift constraints, so the flow repairs those hold paths too. OpenSTA
+# keeps one reference pin for each clock edge of a port, so the late delay
+# counts from the falling edge. The bound below replaces the edge's own
+# relation, so that edge changes no required time.
+set_input_delay -clock core_clk -clock_fall -max 0 [get_ports core_rst_n]
+set_input_delay {*}$core_arrival -min 0 -add_delay [get_ports core_rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
 
-set_input_delay -clock fab_clk 0 [get_ports fab_rst_n]
+set_input_delay -clock fab_clk -clock_fall -max 0 [get_ports fab_rst_n]
+set_input_delay {*}$fab_arrival -min 0 -add_delay [get_ports fab_rst_n]
 set_max_delay $fab_period -ignore_clock_latency -from [get_ports fab_rst_n]
-set_false_path -hold -from [get_ports fab_rst_n]
 
 # ----------------------------------------------------------------------------
 # Crossings between core_clk and fab_clk
@@ -151,9 +159,25 @@ set_false_path -hold -from [get_ports fab_rst_n]
 # With test_mode free, the reset bypass muxes join the two domains beside
 # the synchronisers and the FIFO words. Every path between the clocks is
 # bounded at one core period, as tight as the mode constraints' bound on
-# each crossing, and has no hold check, since the clocks are asynchronous.
+# each crossing. Paths between the registers of the two clocks have no hold
+# check, since the clocks are asynchronous, and neither has any path into a
+# synchroniser's first stage, the reset ports included. The exceptions name
+# registers, not whole clocks, so the reset ports keep their check into
+# every other register, as in shift mode.
+set core_first_stages [get_cells -hierarchical {
+  *u_write_pointer/stage?0?*
+  *u_fab_reset_core/u_sync/stage?0?*
+}]
+set fab_first_stages [get_cells -hierarchical {
+  *u_read_pointer/stage?0?*
+  *u_core_reset_fab/u_sync/stage?0?*
+  *u_fab_ack/u_sync/stage?0?*
+}]
+
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [all_registers -clock fab_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks fab_clk] -to $core_first_stages
 
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks fab_clk]
+set_false_path -hold -from [get_clocks core_clk] -to $fab_first_stages

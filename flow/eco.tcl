@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Threshold swaps on the routed database
+# Threshold swaps and hold buffers on the routed database
 # ============================================================================
 
 source $::env(FLOW_SCRIPTS)/common.tcl
@@ -8,6 +8,8 @@ source $::env(FLOW_SCRIPTS)/tree_common.tcl
 
 read_tree_stage $::env(STAGE_INPUT)
 set_thread_count $::env(NUM_CORES)
+
+set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 
@@ -23,10 +25,7 @@ set summary [timing_lines "Routed, extracted"]
 # ----------------------------------------------------------------------------
 
 # The three flavours of a cell share one layout and one set of pin shapes,
-# so a swap leaves every routed wire in place and the database needs no new
-# route. A detailed route over the routed database with incremental guides
-# reported 1.4 million violations in its first pass, so this stage changes
-# masters only.
+# so a swap leaves every routed wire in place and needs no new route.
 set slvt_limit 0.245
 set faster_flavour {R L L SL}
 set slower_flavour {SL L L R}
@@ -176,6 +175,73 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------------
+
+# Hold left after the swaps is mended with buffers, which are placed and
+# routed here. Every other cell is locked for the legalisation, so only the
+# new cells move, and only the nets on their pins are routed again. New nets
+# carry no parasitics until the next extraction, which makes the buffers look
+# slightly faster than they are, so the repair errs on the safe side.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+routing_layers
+global_route -start_incremental
+
+repair_timing -hold -hold_margin 8 -max_buffer_percent 1
+
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+
+detailed_placement
+
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set rerouted [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set rerouted [$net getName] $net
+  }
+}
+foreach net [dict values $rerouted] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Hold ECO: [llength $changed] new or resized cells, [dict size $rerouted] nets to route"
+
+global_route -end_incremental
+check_placement -verbose
+
+detailed_route \
+  -output_drc [file join $::env(FLOW_REPORTS) eco_drc.rpt] \
+  -droute_end_iter 64 \
+  -or_seed 42 \
+  -verbose 1
+
+check_antennas
 write_stage $::env(STAGE_OUTPUT)
 
 # ----------------------------------------------------------------------------
@@ -184,7 +250,9 @@ write_stage $::env(STAGE_OUTPUT)
 
 lappend summary "Threshold swaps: $setup_swaps for setup, $hold_swaps for hold"
 lappend summary [format "SLVT share after the ECO: %.2f%%" [expr {100.0 * [slvt_share $block]}]]
-lappend summary {*}[timing_lines "After the ECO"]
+lappend summary "Hold ECO: [llength $changed] new or resized cells, [dict size $rerouted] nets routed again"
+# The new nets have no parasitics until the extraction stage.
+lappend summary {*}[timing_lines "After the ECO, before extraction"]
 write_lines eco.rpt $summary
 
 set report [file join $::env(FLOW_REPORTS) eco.rpt]

@@ -32,9 +32,12 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-# Hold is repaired at the tree and again on the routed database. Here, a
-# pass over about 1,000 endpoints at the routed estimate ran for over half
-# an hour without finishing, so it is bounded.
+# Hold is repaired at both corners in one pass, the shift-mode paths from
+# the reset ports included, because the flow SDC times them. A pass over
+# about 1,000 endpoints at the routed estimate ran for over half an hour
+# without finishing, so it is bounded. The ECO closes what is left on
+# extracted parasitics, which read fast-corner hold about 50 ps better than
+# this estimate does.
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 8 -max_buffer_percent 5 -max_passes 2
 global_route -start_incremental

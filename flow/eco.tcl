@@ -194,6 +194,40 @@ global_route -start_incremental
 
 repair_timing -hold -hold_margin 8 -max_buffer_percent 1
 
+# repair_timing can leave a few endpoints (RSZ-0064). Each gets a chain of
+# buffers in front of its data pin, one at a time, while its setup slack
+# stays above 100 ps. The pins are listed before any edit, because a path
+# read after an edit can stop the timer.
+proc worst_slack_at {pin delay} {
+  set worst inf
+  foreach path_end [find_timing_paths -to $pin -path_delay $delay -group_path_count 1] {
+    set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+  }
+  return $worst
+}
+
+set mend_pins {}
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+  lappend mend_pins [get_full_name [$path_end pin]]
+}
+set mend_buffers 0
+foreach name $mend_pins {
+  set load [get_pins $name]
+  for {set step 0} {$step < 8} {incr step} {
+    if {[worst_slack_at [get_pins $name] min] >= 8.0 || [worst_slack_at [get_pins $name] max] < 100.0} {
+      break
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $load \
+      -buffer_name hold_mend_$mend_buffers -net_name hold_mend_net_$mend_buffers
+    # insert_buffer appends a number to the names that it is given, so the
+    # new buffer is found as the driver of the load's net.
+    set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+    set load [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    incr mend_buffers
+  }
+}
+puts "Hold mend: [llength $mend_pins] endpoints, $mend_buffers buffers"
+
 set locked {}
 set changed {}
 foreach inst [$block getInsts] {
@@ -224,13 +258,41 @@ foreach inst $changed {
     dict set rerouted [$net getName] $net
   }
 }
+# A new cell can take the access points of its neighbours' pins, and the
+# router then stopped with DRT-1231 on a scan enable pin whose net was left
+# routed. The nets of every cell beside a new one in its row are routed
+# again too.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [expr {[$block micronsToDbu 0.5]}]
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry left right other
+    if {$right < [$box xMin] - $reach || $left > [$box xMax] + $reach || $other in $changed} {
+      continue
+    }
+    incr neighbours
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        dict set rerouted [$net getName] $net
+      }
+    }
+  }
+}
+
 foreach net [dict values $rerouted] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "Hold ECO: [llength $changed] new or resized cells, [dict size $rerouted] nets to route"
+puts "Hold ECO: [llength $changed] new or resized cells, $neighbours neighbours, [dict size $rerouted] nets to route"
 
 global_route -end_incremental
 check_placement -verbose
@@ -250,7 +312,7 @@ write_stage $::env(STAGE_OUTPUT)
 
 lappend summary "Threshold swaps: $setup_swaps for setup, $hold_swaps for hold"
 lappend summary [format "SLVT share after the ECO: %.2f%%" [expr {100.0 * [slvt_share $block]}]]
-lappend summary "Hold ECO: [llength $changed] new or resized cells, [dict size $rerouted] nets routed again"
+lappend summary "Hold ECO: [llength $changed] new or resized cells, $mend_buffers of them mending buffers, [dict size $rerouted] nets routed again"
 # The new nets have no parasitics until the extraction stage.
 lappend summary {*}[timing_lines "After the ECO, before extraction"]
 write_lines eco.rpt $summary

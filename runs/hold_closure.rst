@@ -24,7 +24,7 @@ their counts are given in the table below.
    shift   FF       -92.5 ps     179
    shift   TT       -98.5 ps     58
 
-In shift mode 49 of the 179 FF endpoints start at a reset port (40 at
+In shift mode 42 of the 179 FF endpoints start at a reset port (40 at
 fab_rst_n, 2 at core_rst_n). The worst path is two cells long.
 
 .. code-block:: text
@@ -145,8 +145,8 @@ nets carried no parasitics.
    slow hold WNS                     -119.5 ps    -18.8 ps
    fast hold WNS                     -96.8 ps     -48.9 ps
 
-Eight buffers took u_core_reset/u_sync/stage[0] from -99.3 ps to -8.6 ps
-at the fast corner, where the chain's limit of eight stopped it. Its clock
+With eight buffers u_core_reset/u_sync/stage[0] was left at -8.6 ps at
+the fast corner, where the chain's limit of eight stopped it. Its clock
 arrives 260.4 ps after the edge at the fast corner, against a mean of
 172.3 ps at the port's reference register, because the always-on branch
 carries six delay buffers (delaybuf_23 to delaybuf_28). That lateness is

@@ -297,11 +297,35 @@ puts "Hold ECO: [llength $changed] new or resized cells, $neighbours neighbours,
 global_route -end_incremental
 check_placement -verbose
 
-detailed_route \
-  -output_drc [file join $::env(FLOW_REPORTS) eco_drc.rpt] \
-  -droute_end_iter 64 \
-  -or_seed 42 \
-  -verbose 1
+# The router can still stop on a pin that lost its access points to a new
+# cell (DRT-1231). The net of that pin is unrouted and the route is run
+# again, at most three times. Any other error stops the stage.
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    detailed_route \
+      -output_drc [file join $::env(FLOW_REPORTS) eco_drc.rpt] \
+      -droute_end_iter 64 \
+      -or_seed 42 \
+      -verbose 1
+  } message]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error $message
+  }
+  set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "DRT-1231 on $pin_name, whose instance is not found: $message"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "Detailed route attempt $attempt stopped on $pin_name, its nets are routed again"
+}
 
 check_antennas
 write_stage $::env(STAGE_OUTPUT)

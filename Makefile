@@ -75,16 +75,119 @@ signoff: flow-final
 # Integration views
 # --------------------------------------------------------------------------
 
+# The views are built from the final files as they stand. They are named
+# here by relative paths, which the flow's rules (absolute paths) do not
+# match, so make handoff never starts the flow: a missing file stops it.
 HANDOFF_DIR     := build/handoff
+HANDOFF_ODB     := build/flow/final.odb
+HANDOFF_GDS     := build/flow/final.gds
+HANDOFF_FINAL   := $(HANDOFF_ODB) $(HANDOFF_GDS)
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODELS  := func_SS func_TT func_FF shift_SS shift_FF
+HANDOFF_SEQ     := $(foreach vt,LVT RVT SLVT,$(foreach corner,$(HANDOFF_CORNERS),asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+HANDOFF_LIBERTY := $(HANDOFF_SEQ:%=$(HANDOFF_DIR)/liberty/%)
+HANDOFF_SESSION  = HANDOFF_DIR=$(HANDOFF_DIR) openroad -no_splash -threads 1 -exit
 
-.PHONY: handoff $(HANDOFF_CORNERS:%=handoff-%)
+HANDOFF_VIEWS := $(HANDOFF_DIR)/stresa_mfnr.gds $(HANDOFF_DIR)/stresa_mfnr.lef \
+                 $(HANDOFF_DIR)/stresa_mfnr.v $(HANDOFF_DIR)/stresa_mfnr_physical.v \
+                 $(HANDOFF_DIR)/stresa_mfnr_pins.csv \
+                 $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/stresa_mfnr_%.spef) \
+                 $(HANDOFF_MODELS:%=$(HANDOFF_DIR)/stresa_mfnr_%.lib) \
+                 $(HANDOFF_DIR)/stresa_mfnr_func.sdc $(HANDOFF_DIR)/stresa_mfnr_shift.sdc
 
-handoff: $(HANDOFF_CORNERS:%=handoff-%)
+.PHONY: handoff handoff-sdc-check handoff-sdc-check-fault model-check
 
-# A corner to each session, so each Liberty view has its own delays.
-$(HANDOFF_CORNERS:%=handoff-%): handoff-%: $(FLOW_FINAL_ODB) $(FLOW_FINAL_GDS)
-	HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) openroad -no_splash -threads 1 -exit flow/handoff.tcl
+handoff: $(HANDOFF_VIEWS) handoff-sdc-check handoff-sdc-check-fault
+
+$(HANDOFF_DIR)/stresa_mfnr.gds: $(HANDOFF_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+# OpenSTA passes no clock edge through an ICG cell whose ENA or SE is held
+# at 1, which leaves the registers behind the clock gates untimed in shift
+# mode. The run-time copies drop that condition from the gates' clock arcs,
+# as the sign-off does.
+$(HANDOFF_LIBERTY): $(HANDOFF_DIR)/liberty/%.lib: build/platform/asap7_7m/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	sed '/timing_type : combinational/{n;s/^\( *\)when : "(ENA) + (!ENA \* SE)";$$/\1/}' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -gt 0
+
+# A corner to each session. The three corners share one set of extraction
+# rules, so their SPEF files are equal.
+$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/stresa_mfnr_%.spef): $(HANDOFF_DIR)/stresa_mfnr_%.spef: \
+                 $(HANDOFF_ODB) flow/handoff_common.tcl flow/handoff_spef.tcl
+	mkdir -p $(HANDOFF_DIR)/logs
+	HANDOFF_CORNER=$* $(HANDOFF_SESSION) flow/handoff_spef.tcl > $(HANDOFF_DIR)/logs/spef_$*.log
+
+$(HANDOFF_DIR)/stresa_mfnr_%.sdc: constraints/stresa_mfnr_%.sdc $(HANDOFF_DIR)/stresa_mfnr_SS.spef \
+                 $(HANDOFF_LIBERTY) flow/handoff_common.tcl flow/handoff_sdc.tcl
+	HANDOFF_MODE=$* $(HANDOFF_SESSION) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/sdc_$*.log
+	! grep -E '^(\[)?(WARNING|ERROR)' $(HANDOFF_DIR)/logs/sdc_$*.log
+
+$(HANDOFF_DIR)/model/stresa_mfnr_%.sdc: $(HANDOFF_DIR)/stresa_mfnr_%.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell ' $< > $@
+
+# A mode and a corner to each session.
+define handoff_model
+$(HANDOFF_DIR)/stresa_mfnr_$(1)_$(2).lib: $(HANDOFF_DIR)/stresa_mfnr_$(2).spef $(HANDOFF_DIR)/model/stresa_mfnr_$(1).sdc \
+                 $(HANDOFF_LIBERTY) flow/handoff_common.tcl flow/handoff_model.tcl
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) $$(HANDOFF_SESSION) flow/handoff_model.tcl \
+	    > $(HANDOFF_DIR)/logs/model_$(1)_$(2).log
+endef
+
+$(foreach corner,SS TT FF,$(eval $(call handoff_model,func,$(corner))))
+$(foreach corner,SS FF,$(eval $(call handoff_model,shift,$(corner))))
+
+$(HANDOFF_DIR)/stresa_mfnr.v $(HANDOFF_DIR)/stresa_mfnr_physical.v $(HANDOFF_DIR)/work/stresa_mfnr_abstract.lef &: \
+                 $(HANDOFF_ODB) flow/handoff_abstract.tcl
+	mkdir -p $(HANDOFF_DIR)/work $(HANDOFF_DIR)/logs
+	$(HANDOFF_SESSION) flow/handoff_abstract.tcl > $(HANDOFF_DIR)/logs/abstract.log
+
+$(HANDOFF_DIR)/stresa_mfnr.lef: $(HANDOFF_DIR)/work/stresa_mfnr_abstract.lef $(HANDOFF_ODB) scripts/handoff_lef.py
+	$(OPENROAD_PYTHON) scripts/handoff_lef.py $(HANDOFF_ODB) $< $@
+
+$(HANDOFF_DIR)/stresa_mfnr_pins.csv: $(HANDOFF_ODB) scripts/handoff_pins.py
+	mkdir -p $(@D)
+	$(OPENROAD_PYTHON) scripts/handoff_pins.py $< $@
+
+# Each resolved SDC must read cleanly, without the sign-off's helper, in a
+# fresh OpenSTA session with the logic netlist and the SPEF.
+HANDOFF_SDC_CHECK = HANDOFF_DIR=$(HANDOFF_DIR) sta -no_splash -exit flow/handoff_sdc_check.tcl
+
+handoff-sdc-check: $(HANDOFF_DIR)/stresa_mfnr_func.sdc $(HANDOFF_DIR)/stresa_mfnr_shift.sdc \
+                   $(HANDOFF_DIR)/stresa_mfnr.v $(HANDOFF_DIR)/stresa_mfnr_SS.spef flow/handoff_sdc_check.tcl
+	for mode in func shift; do \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/stresa_mfnr_$$mode.sdc $(HANDOFF_SDC_CHECK) \
+	      > $(HANDOFF_DIR)/logs/sdc_check_$$mode.log 2>&1 || exit 1; \
+	  grep '^sdc check' $(HANDOFF_DIR)/logs/sdc_check_$$mode.log; \
+	done
+
+# A constraint on a port that the block does not have must fail the check.
+handoff-sdc-check-fault: $(HANDOFF_DIR)/stresa_mfnr_func.sdc $(HANDOFF_DIR)/stresa_mfnr.v \
+                         $(HANDOFF_DIR)/stresa_mfnr_SS.spef flow/handoff_sdc_check.tcl
+	mkdir -p $(HANDOFF_DIR)/fault
+	cp $(HANDOFF_DIR)/stresa_mfnr_func.sdc $(HANDOFF_DIR)/fault/missing_port.sdc
+	echo 'set_input_delay 100 -clock [get_clocks {core_clk}] [get_ports {s_axis_tkeep}]' \
+	    >> $(HANDOFF_DIR)/fault/missing_port.sdc
+	status=0; HANDOFF_SDC=$(HANDOFF_DIR)/fault/missing_port.sdc $(HANDOFF_SDC_CHECK) \
+	    > $(HANDOFF_DIR)/fault/missing_port.log 2>&1 || status=$$?; \
+	    grep '^sdc check' $(HANDOFF_DIR)/fault/missing_port.log; test $$status -eq 1
+	grep -q "s_axis_tkeep" $(HANDOFF_DIR)/fault/missing_port.log
+
+# The Liberty models against the routed netlist in one small context, at
+# SS and FF. It is a record (runs/model_check.rst), not a CI test.
+model-check: $(HANDOFF_VIEWS)
+	mkdir -p $(HANDOFF_DIR)/model_check
+	$(PYTHON) scripts/model_check.py wrapper $(HANDOFF_DIR)/stresa_mfnr.v $(HANDOFF_DIR)/model_check/context.v
+	for corner in SS FF; do \
+	  for view in netlist model; do \
+	    HANDOFF_DIR=$(HANDOFF_DIR) MODEL_CORNER=$$corner MODEL_VIEW=$$view \
+	        sta -no_splash -exit scripts/model_check.tcl \
+	        > $(HANDOFF_DIR)/model_check/$${view}_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	done
+	$(PYTHON) scripts/model_check.py table $(HANDOFF_DIR)/model_check | tee $(HANDOFF_DIR)/model_check/table.txt
 
 # --------------------------------------------------------------------------
 # The project's own checks of targets that the sign-off does not measure

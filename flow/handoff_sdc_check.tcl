@@ -1,0 +1,34 @@
+# ============================================================================
+# handoff_sdc_check.tcl
+# Hand-off constraints read in a fresh OpenSTA session
+# ============================================================================
+
+source flow/handoff_common.tcl
+
+set sdc $::env(HANDOFF_SDC)
+
+read_corner_libraries SS
+read_verilog $handoff/stresa_mfnr.v
+link_design stresa_mfnr
+
+# Any warning or error while the parasitics and constraints are read fails
+# the check: OpenSTA only warns on a name that matches nothing.
+sta::redirect_string_begin
+set failed [catch {
+  read_block_spef $handoff/stresa_mfnr_SS.spef
+  read_sdc $sdc
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+} message]
+set report [sta::redirect_string_end]
+puts $report
+
+set problems [regexp -all -line {^(\[?)(Warning|WARNING|Error|ERROR)} $report]
+if {$failed} {
+  puts "sdc check: FAIL $sdc: $message"
+  exit 1
+}
+if {$problems || [string trim $report] ne ""} {
+  puts "sdc check: FAIL $sdc: [llength [split [string trim $report] \n]] lines of warnings or findings"
+  exit 1
+}
+puts "sdc check: PASS $sdc reads cleanly with the netlist and SPEF"

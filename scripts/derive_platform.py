@@ -4,6 +4,17 @@
 # Seven-layer ASAP7 platform from the installed kit
 # ============================================================================
 
+"""Copy the kit's ASAP7 platform to build/platform/asap7_7m without M8 and M9.
+
+The technology LEF loses M8, M9, V7, V8, V9 and the pad layer with every via
+and via rule on them, setRC.tcl their settings (the kit has only the V7 and
+V8 resistances), make_tracks.tcl the M8, M9 and pad tracks, and the
+extraction rules their tables (the layer count falls to
+7 and M7 keeps no coupling to a layer above). The KLayout technology points
+at the copy. The two macro Liberty copies lose internal power and leakage.
+Nothing else changes, so the kit's DRC and LVS decks still apply.
+"""
+
 import argparse
 import os
 import re

@@ -1,0 +1,272 @@
+.. ==========================================================================
+.. integration.rst
+.. Stresa-MFNR integration datasheet
+.. ==========================================================================
+
+=================================
+Stresa-MFNR integration datasheet
+=================================
+
+1 Design
+========
+
+Stresa-MFNR is delivered as a hard block of 283.23 um by 177.93 um on the
+seven-layer ASAP7 stack (M1 to M7). The SoC places one instance in each of
+its two ISP pipes. Tiles enter on a 64-bit AXI4-Stream at 800 MHz (fab_clk)
+on the west edge, and merged bins leave on a 64-bit AXI4-Stream at 1.1 GHz
+(core_clk) on the east edge. The block contains about 106,000 cells and ten
+SRAM macros, eight fakeram_256x128 in a band along the north edge and two
+fakeregfile_64x64.
+
+Port behaviour and packet formats are given in the Stresa-MFNR interface
+specification, and the design in the Stresa-MFNR burst merge specification.
+This datasheet gives what the chip must connect and time. Figures marked
+run 2 were read from the final database of the second full run
+(``build/flow/final.odb`` of that run) and will be refreshed from the release
+run.
+
+2 Ports
+=======
+
+Every signal pin sits on the die edge. The table below was written by
+``scripts/handoff_pins.py`` from the placed pins of run 2. Positions run
+along the edge from the die origin (y on the west and east edges, x on the
+south edge), in um.
+
+.. code-block:: text
+
+   Interface      Port            Dir  Width  Clock     Side   Layer  Position
+   Tile input     s_axis_tdata    in   64     fab_clk   west   M4     82.476 to 95.340
+                  s_axis_tvalid   in   1      fab_clk   west   M4     94.764
+                  s_axis_tlast    in   1      fab_clk   west   M4     87.660
+                  s_axis_tready   out  1      fab_clk   west   M4     83.052
+                  fab_clk         in   1                west   M4     95.532
+                  fab_rst_n       in   1      async     west   M4     82.668
+   Output stream  m_axis_tdata    out  64     core_clk  east   M4     74.988 to 90.732
+                  m_axis_tvalid   out  1      core_clk  east   M4     75.180
+                  m_axis_tlast    out  1      core_clk  east   M4     78.636
+                  m_axis_tuser    out  16     core_clk  east   M4     75.372 to 78.252
+                  m_axis_tready   in   1      core_clk  east   M4     78.444
+   Core           core_clk        in   1                south  M5     141.612
+                  core_rst_n      in   1      async     south  M5     143.532
+   Test           scan_en         in   1      core_clk  south  M5     141.804
+                  test_mode       in   1      core_clk  south  M5     143.148
+                  scan_in         in   16     by chain  south  M5     2.028 to 4.908
+                  scan_out        out  16     by chain  south  M5     139.884 to 143.340
+
+Each scan chain takes the clock of most of its flops, so scan_in and
+scan_out bits belong to core_clk or fab_clk chain by chain. The hand-off SDC
+gives the clock of every bit. In func mode scan_en and test_mode must be
+held at 0.
+
+3 Clocks
+========
+
+The two clocks are asynchronous to each other, and the chip needs no
+relation between them. The only data crossing is inside the block. The
+clocks are listed below.
+
+.. code-block:: text
+
+   Clock     func               shift     Setup uncertainty   Hold uncertainty
+   core_clk  909 ps (1.1 GHz)   10 ns     27 ps               8 ps
+   fab_clk   1250 ps (800 MHz)  10 ns     38 ps               8 ps
+
+The insertion delay from each clock port to the block's registers is part
+of the Liberty models (min_clock_tree_path and max_clock_tree_path on the
+clock pins). The values in the func models of run 2 are listed below, rise
+edge, in ps. They hold the block's 5% derates, and their spread is the
+block's own skew, which is over its 80 ps target in run 2.
+
+.. code-block:: text
+
+   Corner   core_clk min   core_clk max   fab_clk min   fab_clk max
+   SS       204.4          353.9          121.7         156.1
+   TT       162.0          299.0          95.7          125.6
+   FF       137.9          271.5          82.6          110.5
+
+The chip's tree must deliver each clock to its port so that the chip's
+registers on the block's ports are clocked at the block's mean arrival. The
+port budgets of section 5 count from that mean.
+
+4 Resets
+========
+
+core_rst_n and fab_rst_n are active low and asynchronous. Each is
+synchronised inside the block in its own domain, and no flop has an
+asynchronous reset. Each reset port must be held low for at least 40 ns with
+both clocks running at their functional frequencies, which is 32 fab_clk and
+44 core_clk cycles. With slower clocks the minimum is 32 fab_clk cycles or 44
+core_clk cycles, whichever is longer. The two resets may be asserted and
+released in any order and with any overlap, so the chip needs no reset
+sequencer for the block. Both clocks must run while a reset is low.
+
+After a core reset the block sends nothing until a region drains, and
+s_axis_tready rises within 4 core_clk and then 4 fab_clk cycles of the
+release. After a fab reset s_axis_tready rises within 5 fab_clk cycles.
+
+In test_mode each internal reset follows its port directly, so the tester
+controls every reset.
+
+5 Port budgets
+==============
+
+The budgets below are the part of each cycle that the chip may use outside
+the block. Input delays are the chip's share before the pin, and output
+delays the chip's share after it. Each counts from the block's mean clock
+arrival at its registers. The drivers and loads that the block was signed
+off with are a BUFx2_ASAP7_75t_L at every input and 4 fF at every output.
+
+.. code-block:: text
+
+   Mode    Ports                                 Clock     Input max  Output max  Min
+   func    s_axis_tdata, tvalid, tlast           fab_clk   625 ps                 0
+   func    s_axis_tready                         fab_clk              560 ps      0
+   func    m_axis_tready                         core_clk  360 ps                 0
+   func    m_axis_tdata, tvalid, tlast, tuser    core_clk             360 ps      0
+   func    scan_in, scan_out on core_clk chains  core_clk  364 ps     364 ps      0
+   func    scan_in, scan_out on fab_clk chains   fab_clk   500 ps     500 ps      0
+   func    scan_en, test_mode                    core_clk  364 ps                 0
+   func    core_rst_n                            core_clk  bounded at 909 ps, no hold check
+   func    fab_rst_n                             fab_clk   bounded at 1250 ps, no hold check
+   shift   every port                            own       4000 ps    4000 ps     0
+
+In shift mode both clocks run at 10 ns, scan_en and test_mode are 1, and the
+resets are timed as data on their own clocks.
+
+6 Supply connection
+===================
+
+With no layer above M7, the chip's grid reaches the block only at its edges.
+The block's VDD and VSS pins are the ends of its M7 straps on the north and
+south edges and of its M6 straps on the west and east edges. Every strap is
+0.544 um wide, and each pin shape is 0.032 um deep at the edge. The pins of
+run 2 are listed below, with the centre lines of the first and last strap.
+
+.. code-block:: text
+
+   Net  Layer  Edges          Pins a side  First (um)  Last (um)   Pitch
+   VDD  M7     north, south   58           x 4.680     x 278.280   4.80 um
+   VSS  M7     north, south   59           x 2.280     x 280.680   4.80 um
+   VDD  M6     west, east     36           y 4.725     y 174.825   4.86 um
+   VSS  M6     west, east     36           y 2.295     y 172.395   4.86 um
+
+The chip must meet every pin with a strap of its own on the same layer and
+of at least the same width, so that each strap end is fed. The block's
+static drop was signed off with a feed at each of these points and at no
+other. In run 2 it was 3.07% on VDD and 3.17% on VSS, over the 3% limit, so
+the drop of the chip's grid up to the edge comes on top of a block figure
+that is already at its limit. The grid inside the block is given in the
+block specification, section 6.4.
+
+7 Keep-outs and halos
+=====================
+
+The abstract obstructs M1 to M7 over the whole outline, so no chip wire can
+cross the block. Signals reach the pins from outside the outline only, on M4
+at the west and east edges and on M5 at the south edge. The block's core
+sits 1.08 um inside the die edge, and its own macro halos of 2 um lie inside
+the core, so the block asks for no halo outside its outline. The chip keeps
+its own cells and wires out of the strips in which its straps join the
+block's supply pins.
+
+8 Orientation
+=============
+
+Two orientations are supported, R0 and MY. Both keep the SRAM band on the
+north edge and the cell rows horizontal. MY mirrors the block about its
+vertical axis. The tile input (s_axis_*, fab_clk, fab_rst_n) then moves to
+the east edge and the output stream (m_axis_*) to the west edge, the south
+pins stay on the south edge in reverse order (x becomes 283.23 um - x), and
+the M7 supply pins move to 283.23 um - x. The M6 supply pins keep their y.
+
+The pins sit on the kit's tracks (M4 at y = 0.012 + 0.048n um, M5 at
+x = 0.012 + 0.048n um). They stay on the chip's tracks with these origins,
+in um.
+
+.. code-block:: text
+
+   Orientation   Origin x             Origin y
+   R0            multiple of 0.048    multiple of 0.048
+   MY            0.042 + 0.048n       multiple of 0.048
+
+MX and R180 would move the clock, reset and scan pins to the north edge.
+They are not supported, and no check covers them.
+
+9 Views
+=======
+
+``make handoff`` writes every view into ``build/handoff`` from the final
+files of ``make signoff`` and does not start the flow. The views are listed
+below.
+
+.. code-block:: text
+
+   File                              Use
+   stresa_mfnr.gds                   chip GDS merge, DRC and LVS
+   stresa_mfnr.lef                   chip floorplan, placement and routing
+   stresa_mfnr.v                     chip netlist and timing, without fill, tap and decap
+   stresa_mfnr_physical.v            chip LVS, every cell with its supply pins
+   stresa_mfnr_SS.spef, _TT, _FF     flat timing of the chip with the block's netlist
+   stresa_mfnr_func_SS.lib, _TT, _FF chip timing in func mode through the model
+   stresa_mfnr_shift_SS.lib, _FF     chip timing in shift mode through the model
+   stresa_mfnr_func.sdc              block constraints in func mode, with the netlist and SPEF
+   stresa_mfnr_shift.sdc             block constraints in shift mode, with the netlist and SPEF
+   stresa_mfnr_pins.csv              placed signal pins, side, layer and position
+
+The SPEF files come from the sign-off's extraction, with the platform's
+extraction rules and the platform's via resistances. ASAP7 has one set of
+rules, so the three files are equal. Each Liberty model was written in a
+session of its own with one corner loaded, from the block's constraints
+without their driving cells, so no arc holds a port driver. The SDC files
+are the block's constraints as resolved for the final tree. They start with
+``set_units -time ps -capacitance fF``, name internal reference pins and need
+the netlist. ``make handoff-sdc-check`` reads each in a fresh OpenSTA session
+with the netlist and SPEF and fails on any warning.
+
+The block's views must not be mixed across corners in one session. For
+hold at the chip, time flat with the netlist and SPEF (section 10).
+
+10 Caveats
+==========
+
+The SRAM views are characterised at the typical corner only. Their arcs
+carry a 10% derate at SS and FF, and every timing and power figure that
+rests on them is an estimate.
+
+The Liberty models err optimistic on hold at every port group. The model
+check of run 2 (run record "Model check of the Liberty views") found hold
+slack 11 to 91 ps better through the models than through the netlist with
+SPEF, at SS and FF. Setup agreed within 5 ps on the tile input and the
+output stream, was 30 to 60 ps better through the models on m_axis_tready
+and scan_in and 30 to 35 ps worse on scan_out. Hold at the block's ports
+must therefore be signed off flat, or with at least 91 ps of margin on the
+models.
+
+Run 2 did not pass sign-off. Hold at FF and in shift mode, clock skew and
+clock-pin slew, slew on the sum-store address wires and the static drop are
+open, and the views will be written again from the release run.
+
+11 Seven-layer stack
+====================
+
+The block uses the kit's ASAP7 platform cut at M7, which ``make
+flow-platform`` derives with ``scripts/derive_platform.py``. The changes are
+listed below. Nothing else in the kit changes, so the kit's DRC and LVS
+decks apply to the block's GDS as they stand.
+
+.. code-block:: text
+
+   File                    Change
+   technology LEF          layers V7, M8, V8, M9, V9 and Pad removed, with the vias
+                           VIA78, VIA89, VIA9Pad and the via rules M8_M7, M9_M8, Pad_M9
+   setRC.tcl               V7 and V8 resistances removed
+   make_tracks.tcl         M8, M9 and Pad tracks removed
+   rcx_patterns.rules      tables of metal 8, 9 and the pad layer removed, layer count
+                           7, M7 without coupling to a layer above
+   KLayout technology      paths point at the derived copy
+   macro Liberty copies    internal power and leakage removed, for the sign-off's
+                           fixed macro power figures
+
+V9 and the pad layer stand only on M9, so they go with it. Kept, V9 would
+join M7 to the pad layer and shift the numbering of the extraction rules.

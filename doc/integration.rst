@@ -57,7 +57,8 @@ south edge), in um.
 Each scan chain takes the clock of most of its flops, so scan_in and
 scan_out bits belong to core_clk or fab_clk chain by chain. The hand-off SDC
 gives the clock of every bit. In func mode scan_en and test_mode must be
-held at 0.
+held at 0. m_axis_tuser bits 15 to 11 are tied to 0 inside the block, so the
+Liberty models give them no clock-to-output arc.
 
 3 Clocks
 ========

@@ -95,13 +95,19 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/stresa_mfnr.gds $(HANDOFF_DIR)/stresa_mfnr.lef \
                  $(HANDOFF_MODELS:%=$(HANDOFF_DIR)/stresa_mfnr_%.lib) \
                  $(HANDOFF_DIR)/stresa_mfnr_func.sdc $(HANDOFF_DIR)/stresa_mfnr_shift.sdc
 
-.PHONY: handoff handoff-sdc-check handoff-sdc-check-fault model-check
+.PHONY: handoff handoff-gds-layers handoff-sdc-check handoff-sdc-check-fault model-check
 
-handoff: $(HANDOFF_VIEWS) handoff-sdc-check handoff-sdc-check-fault
+handoff: $(HANDOFF_VIEWS) handoff-gds-layers handoff-sdc-check handoff-sdc-check-fault
 
 $(HANDOFF_DIR)/stresa_mfnr.gds: $(HANDOFF_GDS)
 	mkdir -p $(@D)
 	cp $< $@
+
+# The delivered GDS must hold no shape above M7. gds-layers-fault shows the
+# check failing on an M8 shape.
+handoff-gds-layers: $(HANDOFF_DIR)/stresa_mfnr.gds
+	$(KLAYOUT_PYTHON) scripts/gds_layers.py $< > $(HANDOFF_DIR)/logs/gds_layers.log
+	tail -n 1 $(HANDOFF_DIR)/logs/gds_layers.log
 
 # OpenSTA passes no clock edge through an ICG cell whose ENA or SE is held
 # at 1, which leaves the registers behind the clock gates untimed in shift

@@ -204,7 +204,7 @@ below.
 .. code-block:: text
 
    File                              Use
-   stresa_mfnr.gds                   chip GDS merge, DRC and LVS
+   stresa_mfnr.gds                   chip GDS merge, DRC and LVS, no shape above M7
    stresa_mfnr.lef                   chip floorplan, placement and routing
    stresa_mfnr.v                     chip netlist and timing, without fill, tap and decap
    stresa_mfnr_physical.v            chip LVS, every cell with its supply pins
@@ -223,7 +223,8 @@ without their driving cells, so no arc holds a port driver. The SDC files
 are the block's constraints as resolved for the final tree. They start with
 ``set_units -time ps -capacitance fF``, name internal reference pins and need
 the netlist. ``make handoff-sdc-check`` reads each in a fresh OpenSTA session
-with the netlist and SPEF and fails on any warning.
+with the netlist and SPEF and fails on any warning, and ``make
+handoff-gds-layers`` fails on any shape on V7, M8, V8 or M9 in the GDS.
 
 The block's views must not be mixed across corners in one session. For
 hold at the chip, time flat with the netlist and SPEF (section 10).

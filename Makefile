@@ -81,7 +81,6 @@ signoff: flow-final
 HANDOFF_DIR     := build/handoff
 HANDOFF_ODB     := build/flow/final.odb
 HANDOFF_GDS     := build/flow/final.gds
-HANDOFF_FINAL   := $(HANDOFF_ODB) $(HANDOFF_GDS)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODELS  := func_SS func_TT func_FF shift_SS shift_FF
 HANDOFF_SEQ     := $(foreach vt,LVT RVT SLVT,$(foreach corner,$(HANDOFF_CORNERS),asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
@@ -106,6 +105,7 @@ $(HANDOFF_DIR)/stresa_mfnr.gds: $(HANDOFF_GDS)
 # The delivered GDS must hold no shape above M7. gds-layers-fault shows the
 # check failing on an M8 shape.
 handoff-gds-layers: $(HANDOFF_DIR)/stresa_mfnr.gds
+	mkdir -p $(HANDOFF_DIR)/logs
 	$(KLAYOUT_PYTHON) scripts/gds_layers.py $< > $(HANDOFF_DIR)/logs/gds_layers.log
 	tail -n 1 $(HANDOFF_DIR)/logs/gds_layers.log
 

@@ -10,6 +10,9 @@ set handoff  $::env(HANDOFF_DIR)
 # folder, whose clock gates pass an edge with ENA or SE held at 1.
 proc read_corner_libraries {corner} {
   global platform handoff
+
+  # The kit's SIMPLE libraries warn on every timing group from an output
+  # port (STA-1212). OpenROAD and OpenSTA name the suppression differently.
   if {[info commands suppress_message] ne ""} {
     suppress_message STA 1212
   } else {

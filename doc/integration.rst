@@ -158,7 +158,7 @@ static drop was signed off with a feed at each of these points and at no
 other. In run 2 it was 3.07% on VDD and 3.17% on VSS, over the 3% limit, so
 the drop of the chip's grid up to the edge comes on top of a block figure
 that is already at its limit. The grid inside the block is given in the
-block specification, section 6.4.
+Stresa-MFNR power grid datasheet.
 
 7 Keep-outs and halos
 =====================

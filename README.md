@@ -55,7 +55,7 @@ a report, a review or a failing test, named in its commit.
 | Static IR drop per rail | at most 3% | 3.01% VDD, 3.10% VSS | first full run, `ir` |
 | No M8, M9, V7 or V8 shapes in the GDS | none | none | first full run, `make gds-layers` |
 | Utilisation after scan swap | 52% | 52% (54% after global routing) | first full run, stage logs |
-| Standard cells | about 50,000 planned, 150,000 allowed | 106,043 logic instances routed | first full run, `make slvt-share` |
+| Standard cells | about 100,000 planned (specification, section 3.7), 150,000 allowed | 95,552 after synthesis; 106,043 logic instances routed in the first full run | `size`; first full run, `make slvt-share` |
 
 ## Closed and open
 
@@ -81,8 +81,9 @@ and port-register skew, slew on the sum-store address wires, IR drop just
 over 3%, the register comparison against the RTL and the run record.
 Routing, DRC and LVS, open in the full run because its ECO dropped the
 router's patches, passed in the second run. The causes
-read so far are in `runs/first_full_run.rst`. The block holds about twice
-the planned cells, mostly in the Wiener lane and the two direct DFTs. `make
+read so far are in `runs/first_full_run.rst`. The planned size is corrected to
+about 100,000 cells at 2 pixels per cycle, derived by unit in the
+specification, section 3.7. `make
 -j 3 ci` took 23 minutes from a clean clone of c5c4cc4, over its 20-minute
 aim, mostly in global placement.
 

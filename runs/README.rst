@@ -29,9 +29,10 @@ the rules that stock blocks keep clean.
    full run 1, clock tree       clock tree        +18.9       -            +6.2  -         -    26,234 um2  first_full_run.rst
    full run 1, global route     global route      -282.6      -            -93.3 0         -    26,641 um2  first_full_run.rst
    full run 1, routed and ECO   sign-off          -100.5      -0.107 ns    -54.1 0         28,301      -    first_full_run.rst
-select logic at the pins after placement +119.5 0 - - - -
-sum_store_placement.rst trim across hierarchy synthesis - - - - - -
-unused_logic.rst
+   second run, from the tree    sign-off          met         0            -57.7 0         0    -           first_full_run.rst
+   trim across hierarchy        synthesis         -           -            -     -         -    -           unused_logic.rst
+   select logic at the pins     after placement   +119.5      0            -     -         -    -           sum_store_placement.rst
+   clock tree runs a to c       global route      see record  -            -     0         -    -           clock_tree_structure.rst
 
 The platform derivation and the outline are recorded in
 platform_seven_layers.rst and synthesis_outline.rst. The placed layout
@@ -41,4 +42,7 @@ the second run and drawn by ``make layout-picture`` (``PICTURE_ODB`` and
 unit and the macros in dark grey. Clock tree experiments after full run 1
 are in clock_tree_balance.rst. The rtl check's register mismatches of both
 full runs are traced in register_comparison.rst. The grid sizing for the
-static IR limit is recorded in power_grid_sizing.rst.
+static IR limit is recorded in power_grid_sizing.rst, the reset-port hold
+and the routed hold-buffer ECO in hold_closure.rst, the comparison of the
+Liberty models with the routed netlist in model_check.rst, and the clock
+tree runs after the second run in clock_tree_structure.rst.

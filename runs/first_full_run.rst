@@ -247,4 +247,5 @@ clock_tree_balance.rst.
 ========================================
 
 The hand-off views (``make handoff``) were not built in this run. The cause
-of the 172 register mismatches is not known.
+of the 172 register mismatches was found later and is recorded in
+register_comparison.rst.

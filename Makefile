@@ -63,12 +63,17 @@ power-sources-check: $(PDN_ODB)
 	diff $(CONFIG) build/signoff/power_sources.toml
 
 # Every check runs even where an earlier one fails, and the target fails
-# if any of them did.
+# if any of them did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+# The own checks run beside the sign-off, with their output kept apart.
 signoff: flow-final
 	status=0; \
 	$(MAKE) power-sources-check || status=1; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	mkdir -p build; $(MAKE) -k own-checks > build/own_checks.log 2>&1 & own=$$!; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$own || status=1; \
+	cat build/own_checks.log; \
 	exit $$status
 
 # --------------------------------------------------------------------------

@@ -15,7 +15,8 @@ it, and the specification was reviewed a second time once its pipeline and
 reset rules were written. Rows R1 to R10 come from the first review and S1 to
 S5 from the second. Rows L1 and L2 come from the first clock tree and the
 four-state reset simulation, and change the plan's clock gating and reset
-rules. Each fix is now in the Stresa-MFNR burst merge
+rules. Rows C1 to C3 come from the full runs and change the plan's size,
+sum-store placement and clock structure. Each fix is now in the Stresa-MFNR burst merge
 specification or the Stresa-MFNR interface specification, at the section
 given. The findings are listed below.
 
@@ -178,6 +179,39 @@ given. The findings are listed below.
      - low
      - Both are reset with m_axis_tvalid (section 5.2).
      - four-state reset simulation
+   * - C1
+     - The first synthesis gives about 98,000 cells against the 50,000
+       planned, mostly in the Wiener lane and the two DFTs, and kept module
+       boundaries leave about 2,200 cells behind port bits that no parent
+       reads.
+     - medium
+     - The planned size is corrected to about 100,000 cells at 2 pixels per
+       cycle, derived by unit, and synthesis carries unread bits across the
+       boundaries (section 3.7). The width stays at 2 for the 128-cycle
+       tile update.
+     - sign-off size check, unused-logic record
+   * - C2
+     - Each sum-store macro takes its address and enables at the far end of
+       its channel, which gives the placer no pull, so the per-macro select
+       logic sat with the drain and lane registers up to 286 um away. The
+       address wires reached 0.89 ns of slew, and setup missed by 100.5 ps
+       at SS in the first full run.
+     - high
+     - The cells that serve one macro alone are placed by query in the
+       channel rows beside its pins before global placement, and
+       legalised after it (section 6.2).
+     - sum-store placement record, sign-off slack and electrical checks
+   * - C3
+     - The tree builder moves the root gate from the port to the middle of
+       the datapath sinks and starts the always-on branch from the middle of
+       its own sinks, so that branch arrives last and is balanced with
+       delay buffers. Insertion reached 421 ps and skew 147 ps at SS in the
+       second run, and the port registers sat 103 ps from the mean arrival.
+     - high
+     - Open. A placed trunk from the root gate and the always-on buffer to
+       the centres of the sink groups, with the builder below it, is the
+       planned structure (section 4.2).
+     - clock tree figures at every corner, sign-off clocks check
 
 2 Coverage
 ==========

@@ -730,7 +730,12 @@ The logic is meant to run west to east in the order of the data flow: the
 input FIFO and decoder at the west edge, ingest and the row DFT, the two
 transposer macros with their pins facing the logic, the column DFT, the
 Wiener lane under the middle of the band and the drain at the east edge.
-No fences hold the units, so the placer decides. It puts the FIFO,
+No fences hold the units, so the placer decides. The one exception is the
+logic that serves one sum-store macro alone (its address select and enable
+decode), which is placed in the channel rows beside the macro's pins before
+global placement. The pins sit about 80 um into the channel, where they
+give the placer no pull, and left free that logic was placed with the
+drain and lane registers up to 286 um away. It puts the FIFO,
 sequencer, ingest and row DFT on the west side, the Wiener lane across the
 middle and the north-west corner, and the column DFT in the south-east.
 

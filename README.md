@@ -109,6 +109,9 @@ fetched.
 | `make slvt-share`, `make grid-share` | the SLVT share and grid track share checks on the placed design |
 | `make signoff` | the flow to GDS, `signoff run` and the own checks; fails where any of them fails |
 | `make layout-picture` | `runs/routed_layout.png` from the final database, cells coloured by unit |
+| `make handoff` | the integration views in `build/handoff` from the final files, with the SDC and GDS layer checks |
+| `make model-check` | the Liberty models against the routed netlist with SPEF (record `runs/model_check.rst`) |
+| `make flow-platform` | the seven-layer platform derived from the installed ASAP7 platform |
 
 Unit tests of the blocks run with `make -C tests/unit all`,
 `tests/unit/front_run.sh`, `tests/unit/sequencer_run.sh` and
@@ -119,4 +122,6 @@ Unit tests of the blocks run with `make -C tests/unit all`,
 - `doc/specification.rst`: Stresa-MFNR burst merge specification
 - `doc/interface.rst`: Stresa-MFNR interface specification
 - `doc/design_review.rst`: review findings and their coverage
+- `doc/integration.rst`: integration datasheet (ports, clocks, resets, budgets, supplies, views)
+- `doc/power_grid.rst`: power grid as built, track shares and IR figures
 - `runs/`: run records and the run table

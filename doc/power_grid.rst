@@ -47,7 +47,7 @@ The vias at each crossing are listed below, as pdngen builds them.
 
    Connection   Where                          Cuts per crossing
    M1 to M2     along every followpin          V1, one row at 36 nm pitch
-   M2 to M5     each followpin and core M5     V2 14, V3 9, V4 8
+   M2 to M5     each followpin and core M5     at most 3 cuts a layer (V2, V3, V4)
    M4 to M5     macro rails and macro M5       V4 2
    M5 to M6     core M5 and M6                 V5 8 by 8
    M5 to M6     macro M5 and M6                V5 8 by 2
@@ -105,8 +105,9 @@ carry no internal power. The figures below name the run that gave them.
    M5 0.12 um, M7 at 4.8 um    full run 1, sign-off ir, routed                   3.01%             3.10%
    M5 0.12 um, M7 at 4.8 um    second run, sign-off ir, routed                   3.07% (21.5 mV)   3.17% (22.2 mV)
    M5 0.12 um, M7 at 4.8 um    evaluation on the second run's 10_cts.odb         3.03% (21.2 mV)   3.16% (22.1 mV)
-   as built                    evaluation on the second run's 10_cts.odb         2.39% (16.7 mV)   2.51% (17.5 mV)
-   as built                    evaluation on the second run's routed final.odb   2.45% (17.2 mV)   2.55% (17.9 mV)
+   wide stacks                 evaluation on the second run's 10_cts.odb         2.39% (16.7 mV)   2.51% (17.5 mV)
+   wide stacks                 evaluation on the second run's routed final.odb   2.45% (17.2 mV)   2.55% (17.9 mV)
+   as built                    evaluation on the second run's 10_cts.odb         2.42% (16.9 mV)   2.57% (18.0 mV)
 
 The evaluation figures are estimates from a repeat of the check's steps,
 not sign-off figures. On the placed database with its clock tree the

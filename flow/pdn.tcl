@@ -39,7 +39,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 1.886 -pitch 4.86 -off
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.536 -pitch 4.16 -offset 1.200 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# At the width of the M5 straps pdngen stacks up to 14 cuts from M2 to M5,
+# and their M3 and M4 pads closed so many tracks that the first global
+# route could not clear its overflow. Three columns keep the pads to about
+# the area of the narrow straps' stacks, for 0.03 points more drop.
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 3
 add_pdn_connect -grid core -layers {M5 M6}
 
 # pdngen's default V6 arrays stand 34 nm apart against the deck's 45 nm.

@@ -44,7 +44,8 @@ tree. The builder reported, for full run 3:
    Clock net "core_clk_always_on_east_2_net"        Sinks 44    Leaf buffers 0   Path depth 3 - 3
 
 The trunk tree was worse than the current tree on every figure after the
-tree, so ``flow/cts.tcl`` is unchanged.
+tree and on skew and clock slew at the first global route, so
+``flow/cts.tcl`` is unchanged.
 
 2 Figures after the tree
 ========================
@@ -104,37 +105,48 @@ missing balance.
 4 Figures at the first global route
 ===================================
 
-The current tree of full run 3 (after the stage's repair) was taken through
-the first route of ``flow/global_route.tcl`` (same layers, adjustments,
-pin access, 50 congestion iterations, resistance-aware, 3 threads at most)
+Both trees of full run 3 (after the stage's repair) were taken through the
+first route of ``flow/global_route.tcl`` (same layers, adjustments, pin
+access, 50 congestion iterations, resistance-aware, 2 and 3 threads)
 without its repair. The router's parasitics were written by
 ``estimate_parasitics -global_routing`` and read by the figures script
-(``CLOCK_SPEF``). The router disabled the clock rule on two leaf nets to
-remove overflow (GRT-0273) and ended at 842,337 um. The figures of the
-current tree are given below:
+(``CLOCK_SPEF``). In both routes the router disabled the clock rule on two
+leaf nets to remove overflow (GRT-0273), and ended at 842,337 um (current)
+and 839,496 um (trunk). The table compares the two trees:
 
 .. code-block:: text
 
-   Corner  Insertion (ps)   Skew   Port offset (over 45)  Worst clock slew (over 60)
-   SS      286.0 to 349.6   63.6   5.4 (0)                125.0 ps at u_root_gate/u_icg/CLK (6)
-   TT      217.0 to 265.8   48.8   5.3 (0)                86.8 ps at u_root_gate/u_icg/CLK (4)
-   FF      178.8 to 221.1   42.3   5.4 (0)                67.6 ps at u_root_gate/u_icg/CLK (3)
+   Corner  Tree      Insertion (ps)   Skew   Port offset (over 45)  Worst clock slew (over 60)
+   SS      current   286.0 to 349.6   63.6   5.4 (0)                125.0 ps (6)
+           trunk     234.4 to 330.4   96.0   15.0 (0)               102.6 ps (32)
+   TT      current   217.0 to 265.8   48.8   5.3 (0)                86.8 ps (4)
+           trunk     183.4 to 266.9   83.5   10.6 (0)               96.4 ps (27)
+   FF      current   178.8 to 221.1   42.3   5.4 (0)                67.6 ps (3)
+           trunk     156.7 to 233.8   77.2   10.0 (0)               95.9 ps (24)
 
-At this point the current tree meets the insertion, skew and port targets
-at every corner, by 0.4 ps of insertion at SS. The latest and earliest
-sinks are both sequencer groups (last_frame at 349.6 ps, frame_count at
-286.0 ps at SS). The clock slew limit is missed at TT at the root gate's
-input, at the end of the bare wire from the port to the gate, which the
-builder moves to the middle of the datapath sinks. The stage summary read:
+The current tree meets the insertion, skew and port targets at every
+corner, by 0.4 ps of insertion at SS. Its latest and earliest sinks are
+both sequencer groups (last_frame at 349.6 ps, frame_count at 286.0 ps at
+SS), and its worst clock slew is at the root gate's input, at the end of
+the bare wire from the port to the gate, which the builder moves to the
+middle of the datapath sinks.
+
+With the layer resistance the trunk's insertion falls below the current
+tree's, but its skew stays over the limit at SS and TT. The latest sinks
+are again Wiener registers (u_wiener/total_im_pipe[1][105] at 330.4 ps)
+and the earliest again the small sequencer gates (frame_count at
+234.4 ps). Its worst slew is at the input of a drain gate (u_drain/_2666_).
+The stage summaries read:
 
 .. code-block:: text
 
-   At global routing
-     slow  setup WNS    -29.4 ps  hold WNS     14.2 ps
-     fast  setup WNS    153.7 ps  hold WNS      1.5 ps
-     max slew 1755  max cap 0
-
-The same route of the trunk tree is covered in section 7.
+   Tree     At global routing
+   current    slow  setup WNS    -29.4 ps  hold WNS     14.2 ps
+              fast  setup WNS    153.7 ps  hold WNS      1.5 ps
+              max slew 1755  max cap 0
+   trunk      slow  setup WNS     11.2 ps  hold WNS     19.6 ps
+              fast  setup WNS    154.4 ps  hold WNS     -7.4 ps
+              max slew 1657  max cap 1
 
 5 Repair in the stage
 =====================
@@ -162,9 +174,7 @@ came later (374.9 to 450.9 ps) and the skew rose to 152.1 ps.
 7 Not checked
 =============
 
-The first global route of the trunk tree was started at the same settings
-and is reported only if it finished, so the trunk has no figures at the
-global route in this record. Neither tree was routed in detail or
+Neither tree was routed in detail or
 extracted. The sign-off ``clocks`` and ``electrical`` checks were not run.
 The port offset counts the 84 m_axis registers found from timing paths,
 against the mean of every core_clk clock pin. Balancing the gated always-on

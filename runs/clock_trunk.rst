@@ -174,8 +174,7 @@ came later (374.9 to 450.9 ps) and the skew rose to 152.1 ps.
 7 Not checked
 =============
 
-Neither tree was routed in detail or
-extracted. The sign-off ``clocks`` and ``electrical`` checks were not run.
+Neither tree was routed in detail or extracted. The sign-off ``clocks`` and ``electrical`` checks were not run.
 The port offset counts the 84 m_axis registers found from timing paths,
 against the mean of every core_clk clock pin. Balancing the gated always-on
 groups by hand below a trunk was not tried. The current tree's one miss at

@@ -33,6 +33,7 @@ the rules that stock blocks keep clean.
    trim across hierarchy        synthesis         -           -            -     -         -    -           unused_logic.rst
    select logic at the pins     after placement   +119.5      0            -     -         -    -           sum_store_placement.rst
    clock tree runs a to c       global route      see record  -            -     0         -    -           clock_tree_structure.rst
+   placed clock trunk           global route      see record  -            -     0         -    -           clock_trunk.rst
 
 The platform derivation and the outline are recorded in
 platform_seven_layers.rst and synthesis_outline.rst. The placed layout
@@ -45,4 +46,5 @@ full runs are traced in register_comparison.rst. The grid sizing for the
 static IR limit is recorded in power_grid_sizing.rst, the reset-port hold
 and the routed hold-buffer ECO in hold_closure.rst, the comparison of the
 Liberty models with the routed netlist in model_check.rst, and the clock
-tree runs after the second run in clock_tree_structure.rst.
+tree runs after the second run in clock_tree_structure.rst and
+clock_trunk.rst.

@@ -49,9 +49,11 @@ proc write_lines {name lines} {
 # With one adjustment on every layer, the first route of full run 2 left 72%
 # of the wire on M2 and M3 and 0.4% on M7, though M6 and M7 have a quarter of
 # the resistance per micron. M2 and M3 are derated harder, so long nets climb.
+# M6 keeps its whole capacity: the sum-store channels cross the band on M6,
+# and with 15% held back the first route could not clear its overflow there.
 proc routing_layers {} {
   set_routing_layers -signal M2-M7 -clock M5-M7
-  foreach {layer adjustment} {M2 0.45  M3 0.40  M4 0.30  M5 0.15  M6 0.15  M7 0.15} {
+  foreach {layer adjustment} {M2 0.45  M3 0.40  M4 0.30  M5 0.15  M6 0.00  M7 0.15} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }

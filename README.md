@@ -91,6 +91,33 @@ The datapath width is 2 pixels per cycle. A width of 1 would halve the
 datapath but take 256 cycles per tile, over the 128-cycle throughput limit,
 so it is not built.
 
+## Hand-off views
+
+`make handoff` writes the integration views into `build/handoff` from the
+final database of `make signoff`, without running the flow again. None of
+them is committed.
+
+| View | Files |
+|---|---|
+| Layout | `stresa_mfnr.gds` (M1 to M7 only, checked by `handoff-gds-layers`) |
+| Abstract | `stresa_mfnr.lef`, pins on their edges, obstructions on M1 to M7, supply pins at the strap ends |
+| Netlist | `stresa_mfnr.v` (logic), `stresa_mfnr_physical.v` (with fill, taps and decap) |
+| Parasitics | `stresa_mfnr_SS.spef`, `stresa_mfnr_TT.spef`, `stresa_mfnr_FF.spef` |
+| Timing models | `stresa_mfnr_func_{SS,TT,FF}.lib`, `stresa_mfnr_shift_{SS,FF}.lib` |
+| Constraints | `stresa_mfnr_func.sdc`, `stresa_mfnr_shift.sdc`, resolved, read back by `handoff-sdc-check` |
+| Pins | `stresa_mfnr_pins.csv` |
+
+The integration datasheet is `doc/integration.rst`. The models err
+optimistic on hold at the ports (`runs/model_check.rst`), so hold at the
+block's ports is timed flat at the chip level.
+
+## Release
+
+Release 1.0 has not been made. It waits for a clean-checkout `make
+signoff` that gives SIGNOFF PASS, or for every open item to carry three
+recorded attempts, and is then built with `make handoff` at the release
+commit.
+
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off), Verilator

@@ -1,0 +1,77 @@
+.. ==========================================================================
+.. third_full_run.rst
+.. Third full run with the closure fixes
+.. ==========================================================================
+
+==========================================
+Third full run: the closure fixes together
+==========================================
+
+1 Run
+=====
+
+``make signoff SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` ran in a clone of
+main on 15 cores, with 12 threads a stage. It takes together the register
+names of the DFT accumulators, the cross-hierarchy trim, the sum-store
+select placement and port buffers, the wider M5 grid at a denser M7 pitch,
+the hold timing of the reset ports in the flow SDC and the routed
+hold-buffer ECO. The clock tree script is that of the second run.
+
+The clone was brought up to date between stages, and each stage ran only
+when its inputs had changed. Two stopped attempts set the last two flow
+changes:
+
+- The first global route on the grid with 14-cut M2 to M5 stacks ran 49
+  extra iterations without clearing its overflow and was stopped. M3 had
+  1,532,512 tracks before derating against 1,796,872 in the second run.
+  The stacks were limited to three columns (a6dcdac, recorded in
+  power_grid_sizing.rst), and the run restarted at the grid stage.
+- The next first route still kept 538 overflows after its extra
+  iterations, 412 of them on M6 in the region-0 sum-store channel at x of
+  93 to 105 um, where the select logic, the lane's write data and the
+  addresses meet the macro pins. M6 keeps its whole capacity since
+  73360fc (the routing layer settings in ``flow/tree_common.tcl``), and
+  the run restarted at the tree, whose script reads those settings.
+
+The stage times follow.
+
+.. code-block:: text
+
+   Stage                         Minutes   Result
+   Synthesis                     4         95,552 cells
+   Floorplan, taps, grid, swap   2
+   Global placement              12        core_clk WNS +81.7 ps, TNS 0 at placement
+   Stitch, detail, Vt swap       2         no unconstrained cell left to swap
+   Clock tree and repair         3         2,889 hold buffers
+   Global routing and repair     12        no overflow after 10 extra iterations
+
+2 Timing through the stages
+===========================
+
+Each stage's own summary is below, worst slack over all path groups in ps,
+with placement or global-route estimates.
+
+.. code-block:: text
+
+   Stage                          Setup SS   Setup FF   Hold SS   Hold FF   Slew misses
+   Clock tree, before repair      -6.3       +144.6     -46.8     -39.5     44
+   Clock tree, after repair       +19.9      +154.2     +22.8     +7.3      0
+   Global routing, before repair  +14.1      +153.1     +18.4     +4.4      1449
+   Global routing, after repair   +21.7      +160.0     +19.2     +8.0      3
+
+Against the second run's global routing after repair (-347.0 ps setup and
+-57.6 ps hold), setup and hold are met at both corners at this stage. The
+first route's layer use is listed below.
+
+.. code-block:: text
+
+   Layer   Resource (derated)   Demand    Usage
+   M2      709399               299711    42.25%
+   M3      1011140              333054    32.94%
+   M4      911652               231946    25.44%
+   M5      1070208              66029     6.17%
+   M6      1038510              151749    14.61%
+   M7      750132               18100     2.41%
+
+M5 and M7 still carry little wire. The derates and the resistance-aware
+route moved demand off M2, but the long nets of the block are few.

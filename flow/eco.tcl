@@ -248,83 +248,33 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-set rerouted [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    dict set rerouted [$net getName] $net
+# Routing only the changed nets and their neighbours stopped twice on
+# DRT-1231, on a scan enable pin whose net was left routed. Every signal
+# wire is therefore destroyed and routed again from its guide, which takes
+# about as long as the first detailed route and cannot leave a pin without
+# access.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[llength $changed] == 0 || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
   }
-}
-# A new cell can take the access points of its neighbours' pins, and the
-# router then stopped with DRT-1231 on a scan enable pin whose net was left
-# routed. The nets of every cell beside a new one in its row are routed
-# again too.
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set reach [expr {[$block micronsToDbu 0.5]}]
-set neighbours 0
-foreach inst $changed {
-  set box [$inst getBBox]
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry left right other
-    if {$right < [$box xMin] - $reach || $left > [$box xMax] + $reach || $other in $changed} {
-      continue
-    }
-    incr neighbours
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
-        dict set rerouted [$net getName] $net
-      }
-    }
-  }
-}
-
-foreach net [dict values $rerouted] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-puts "Hold ECO: [llength $changed] new or resized cells, $neighbours neighbours, [dict size $rerouted] nets to route"
+puts "Hold ECO: [llength $changed] new or resized cells, $rerouted nets to route"
 
 global_route -end_incremental
 check_placement -verbose
 
-# The router can still stop on a pin that lost its access points to a new
-# cell (DRT-1231). The net of that pin is unrouted and the route is run
-# again, at most three times. Any other error stops the stage.
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {
-    detailed_route \
-      -output_drc [file join $::env(FLOW_REPORTS) eco_drc.rpt] \
-      -droute_end_iter 64 \
-      -or_seed 42 \
-      -verbose 1
-  } message]
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-    error $message
-  }
-  set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-  if {$inst eq "NULL"} {
-    error "DRT-1231 on $pin_name, whose instance is not found: $message"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "Detailed route attempt $attempt stopped on $pin_name, its nets are routed again"
+if {$rerouted > 0} {
+  detailed_route \
+    -output_drc [file join $::env(FLOW_REPORTS) eco_drc.rpt] \
+    -droute_end_iter 64 \
+    -or_seed 42 \
+    -verbose 1
 }
 
 check_antennas
@@ -336,7 +286,7 @@ write_stage $::env(STAGE_OUTPUT)
 
 lappend summary "Threshold swaps: $setup_swaps for setup, $hold_swaps for hold"
 lappend summary [format "SLVT share after the ECO: %.2f%%" [expr {100.0 * [slvt_share $block]}]]
-lappend summary "Hold ECO: [llength $changed] new or resized cells, $mend_buffers of them mending buffers, [dict size $rerouted] nets routed again"
+lappend summary "Hold ECO: [llength $changed] new or resized cells, $mend_buffers of them mending buffers, $rerouted nets routed again"
 # The new nets have no parasitics until the extraction stage.
 lappend summary {*}[timing_lines "After the ECO, before extraction"]
 write_lines eco.rpt $summary

@@ -153,9 +153,22 @@ carries six delay buffers (delaybuf_23 to delaybuf_28). That lateness is
 what the reset path has to cover.
 
 The scan enable pin of DRT-1231 belongs to a cell next to the new cells.
-The ECO now also routes again the signal nets of every cell within 0.5 um
-of a new cell in its row. Whether that net was among the 935 was not
-checked.
+The ECO then also routed again the signal nets of every cell within 0.5 um
+of a new cell in its row, and retried the route on DRT-1231 after
+unrouting the named pin's nets. In the third full run that ECO inserted
+90 hold buffers, unrouted 589 nets with 154 neighbours, and stopped again
+three minutes into detailed routing:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_wiener/total_im_pipe\[0\]\[117\]$_DFF_P_/SE does not have access point
+   Error: eco.tcl, 328 DRT-1231
+
+The retry never ran, because the error reaches Tcl as its code alone and
+the pin name is only in the log. The ECO now destroys every signal wire
+once any cell has changed and routes the whole block again from its
+guides, which is the approach that routed clean where a partial reroute
+stopped. Its result is in the third run's record.
 
 4 Not checked
 =============

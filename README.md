@@ -16,21 +16,19 @@ colours below the cells. `make layout-picture` draws it
 (`scripts/unit_boxes.py`, then `scripts/unit_picture.py`).
 
 **Status: not signed off.** The first full run of `make signoff` from a
-clean checkout reached the GDS and ran the whole sign-off and the project's
-own checks. Its flow is that of commit 4fab35e with the script fixes
-775ee79, 0c3012b and 4bd03f8 picked onto it before their stages ran, and
-its record is `runs/first_full_run.rst`. The scan shift and idle power
-checks could not run there (no model for the resized clock gates); after
-the fix in 65c10ba they were run again by hand on the same netlist. The
-sign-off gave SIGNOFF FAIL, with slack, clocks, electrical, routing, DRC,
-LVS, IR drop, the register comparison and the run record open. The
-figures below come from that run unless the row says otherwise.
+clean checkout (commit 4fab35e with three script fixes, record
+`runs/first_full_run.rst`) gave SIGNOFF FAIL. A second run restarted from
+its placed database met setup at every corner and passed routing, DRC and
+LVS; hold, the clock tree targets, slew, IR drop and the register
+comparison stayed open, and `signoff/pending` lists that run's figures.
+The figures below come from those two runs unless the row says otherwise.
 
-A second run, restarted from the full run's threshold-swapped database with the
-fixed flow of f93faa3, met setup at every corner and passed routing, DRC
-and LVS; hold, clock skew and slew, slew, IR drop (3.17%) and the register
-comparison stay open (section 7 of `runs/first_full_run.rst`).
-`signoff/pending` lists that run's figures.
+A third full run takes the closure fixes together (register names of the
+DFT accumulators, the cross-hierarchy trim, the sum-store select
+placement, the resized grid, the reset-port hold constraints and the
+routed hold ECO). At global routing it met setup and hold at both corners
+with no overflow; its routed and signed-off figures are recorded in
+`runs/third_full_run.rst` as they come.
 
 ## RTL freeze
 

@@ -44,6 +44,9 @@ The stage times follow.
    Stitch, detail, Vt swap       2         no unconstrained cell left to swap
    Clock tree and repair         3         2,889 hold buffers
    Global routing and repair     12        no overflow after 10 extra iterations
+   Detailed routing              31        0 violations, 630,231 um, 1,088,902 vias
+   Extraction                    1         12_detail_route.spef
+   ECO                           43        90 hold buffers, whole block routed again, 0 violations
 
 2 Timing through the stages
 ===========================
@@ -58,6 +61,8 @@ with placement or global-route estimates.
    Clock tree, after repair       +19.9      +154.2     +22.8     +7.3      0
    Global routing, before repair  +14.1      +153.1     +18.4     +4.4      1449
    Global routing, after repair   +21.7      +160.0     +19.2     +8.0      3
+   Routed, extracted              +43.7      +173.4     +10.6     +2.1      10
+   After the ECO, not extracted   +43.7      +173.4     +21.1     +8.0      10
 
 Against the second run's global routing after repair (-347.0 ps setup and
 -57.6 ps hold), setup and hold are met at both corners at this stage. The
@@ -75,3 +80,20 @@ first route's layer use is listed below.
 
 M5 and M7 still carry little wire. The derates and the resistance-aware
 route moved demand off M2, but the long nets of the block are few.
+
+3 Routed ECO
+============
+
+The ECO found no failing setup endpoint and no hold endpoint below zero
+with the flow's constraints, so it swapped no threshold. Hold repair at an
+8 ps margin found 91 endpoints and inserted 90 buffers. The first attempt
+of the stage, which routed only the changed nets and their row neighbours,
+stopped on DRT-1231 three minutes into detailed routing (hold_closure.rst),
+and the stage now routes every signal net again from its guide. That route
+followed the first detailed route closely:
+
+.. code-block:: text
+
+   Iteration          0        1       2       3     4     5     6     7
+   First route        39,112   3,322   2,242   116   6     0
+   ECO route          39,250   3,265   2,098   61    3     2     2     0

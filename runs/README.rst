@@ -38,7 +38,7 @@ the rules that stock blocks keep clean.
 The platform derivation and the outline are recorded in
 platform_seven_layers.rst and synthesis_outline.rst. The placed layout
 picture is placed_layout.png and the routed one routed_layout.png, both of
-the second run and drawn by ``make layout-picture`` (``PICTURE_ODB`` and
+the third full run and drawn by ``make layout-picture`` (``PICTURE_ODB`` and
 ``PICTURE_PNG`` select the database and the file), with cells coloured by
 unit and the macros in dark grey. Clock tree experiments after full run 1
 are in clock_tree_balance.rst. The rtl check's register mismatches of both

@@ -10,7 +10,7 @@ seven-layer ASAP7 stack (M1 to M7).
 
 ![Routed layout](runs/routed_layout.png)
 
-The picture is the routed database of the second run, with cells coloured
+The picture is the routed database of the third full run, with cells coloured
 by unit, the SRAM macros in dark grey and the M6 and M7 straps in pale
 colours below the cells. `make layout-picture` draws it
 (`scripts/unit_boxes.py`, then `scripts/unit_picture.py`).

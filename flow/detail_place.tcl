@@ -53,8 +53,12 @@ foreach port [$block getBTerms] {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
       -buffer_name port_buffer_$name -net_name ${name}_buffered
   } else {
+    # The core side gives up the port's name, since the netlist writer
+    # takes a net of that name for the port itself.
+    set port_name [$net getName]
+    $net rename ${name}_core
     set buffer   [odb::dbInst_create $block $buffer_master port_buffer_$name]
-    set port_net [odb::dbNet_create $block ${name}_port]
+    set port_net [odb::dbNet_create $block $port_name]
     lassign [[lindex [$net getITerms] 0] getAvgXY] found x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED

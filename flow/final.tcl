@@ -15,6 +15,18 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# A net that carries a port's name but not that port is written as the port
+# itself, which joins two drivers. Such a net is renamed before the netlist
+# is written.
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+  set named [$block findNet [$port getName]]
+  if {$named ne "NULL" && $named ne [$port getNet]} {
+    $named rename [$port getName]_core
+    puts "Net [$port getName] renamed, it is not the port's net"
+  }
+}
+
 write_stage $::env(STAGE_OUTPUT)
 
 set physical {}

@@ -97,3 +97,34 @@ followed the first detailed route closely:
    Iteration          0        1       2       3     4     5     6     7
    First route        39,112   3,322   2,242   116   6     0
    ECO route          39,250   3,265   2,098   61    3     2     2     0
+
+4 Port net name
+===============
+
+The first sign-off run on this database failed structure, equivalence and
+the RTL comparison through one output:
+
+.. code-block:: text
+
+   fail loop: 1 combinational loops not listed under [[allow]] what = "loop": (port_buffer_s_axis_tready)
+   fail drivers: 1 nets with drivers that can fight not listed under [[allow]] what = "drivers": s_axis_tready
+   fail outputs: 1 of 83 outputs differ from the synthesised netlist: s_axis_tready
+   fail registers: 1049 of 12939 registers' next states differ from the synthesised netlist: u_input_fifo.discard, ...
+
+The placement stage gives every bare output a buffer by hand. It moved the
+port s_axis_tready to a new net behind the buffer, but the core-side net
+kept the name s_axis_tready, and the netlist writer took that net for the
+port:
+
+.. code-block:: text
+
+   BUFx2_ASAP7_75t_SL port_buffer_s_axis_tready (.A(s_axis_tready), .Y(s_axis_tready_port));
+   assign s_axis_tready = s_axis_tready_port;
+
+The database's connections were right, and LVS passed on the GDS, so only
+the written netlist was wrong. The placement stage now renames the core
+side (24bed3d), and the final stage renames any net that carries a port's
+name without being that port's net. This run took only the final stage's
+rename: its placement is that of the script before 24bed3d, and it ran
+again from the final stage. The placement fix itself has not been through
+a full run.

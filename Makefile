@@ -214,10 +214,11 @@ OPENROAD_PYTHON = openroad -python -no_splash -exit
 slvt-share: $(FLOW_FINAL_ODB)
 	$(OPENROAD_PYTHON) scripts/slvt_share.py $<
 
-# Before the threshold swap the placed block holds about 35% SLVT cells, so
+# With every third logic cell swapped to SLVT the share is far over 25%, so
 # the check must reject that database.
-slvt-share-fault: $(FLOW_DETAIL_ODB)
-	! $(OPENROAD_PYTHON) scripts/slvt_share.py $<
+slvt-share-fault: $(FLOW_VT_ODB)
+	$(OPENROAD_PYTHON) tests/faults/slvt_heavy.py $< build/flow/slvt_heavy.odb
+	! $(OPENROAD_PYTHON) scripts/slvt_share.py build/flow/slvt_heavy.odb
 
 grid-share: $(FLOW_FINAL_ODB)
 	$(OPENROAD_PYTHON) scripts/grid_share.py $<

@@ -15,20 +15,15 @@ by unit, the SRAM macros in dark grey and the M6 and M7 straps in pale
 colours below the cells. `make layout-picture` draws it
 (`scripts/unit_boxes.py`, then `scripts/unit_picture.py`).
 
-**Status: not signed off.** The first full run of `make signoff` from a
-clean checkout (commit 4fab35e with three script fixes, record
-`runs/first_full_run.rst`) gave SIGNOFF FAIL. A second run restarted from
-its placed database met setup at every corner and passed routing, DRC and
-LVS; hold, the clock tree targets, slew, IR drop and the register
-comparison stayed open, and `signoff/pending` lists that run's figures.
-The figures below come from those two runs unless the row says otherwise.
-
-A third full run takes the closure fixes together (register names of the
-DFT accumulators, the cross-hierarchy trim, the sum-store select
-placement, the resized grid, the reset-port hold constraints and the
-routed hold ECO). At global routing it met setup and hold at both corners
-with no overflow; its routed and signed-off figures are recorded in
-`runs/third_full_run.rst` as they come.
+**Status: not signed off.** The third full run of `make signoff` ran the
+flow of commit 405cbd4 with the final stage of 24bed3d (record
+`runs/third_full_run.rst`). It gave SIGNOFF FAIL only on pending rows that
+no longer covered a failure, which are now removed.
+One item stays open: 9 slew misses at SS on the sum-store capture select
+(worst 0.363 ns against 0.32 ns). Setup, hold in both modes, the clock
+targets, IR drop, routing, DRC, LVS, equivalence, the RTL comparison and
+the gate-level bench pass, and every own check passes. The figures below
+come from that run unless the row says otherwise.
 
 ## RTL freeze
 
@@ -39,55 +34,50 @@ a report, a review or a failing test, named in its commit.
 
 ## Targets
 
+Each target is listed below with the third full run's figure.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput (bench_tile_cycles) | at most 128 | 128.00 | first full run, `bench` |
-| Setup at SS, func, routed | no negative slack | -100.5 ps, 2 endpoints (sum-store address) | first full run, `slack` |
-| Hold at SS and FF, func, routed | no negative slack | +0.7 ps at SS, -54.1 ps at FF (18 endpoints) | first full run, `slack` |
-| Hold, shift mode | no negative slack | -194.4 ps at SS (core_rst_n into its synchroniser) | first full run, `slack` |
-| Clock insertion delay, every corner | at most 350 ps | 514.0 ps SS, 405.1 ps TT, 342.7 ps FF | first full run, `make clock-tree-figures` |
-| Clock skew, every corner | at most 80 ps | 193.3 ps SS, 166.9 ps TT, 153.9 ps FF | first full run, `make clock-tree-figures` |
-| SLVT share of logic instances | at most 25% | 20.24% | first full run, `make slvt-share` |
-| Idle cell power against full load | at most 15% | 4.1% (2.379 mW idle, 57.835 mW full) | first full run, `make idle-power` |
-| Grid share of M6 and M7 tracks | at most 35% each | 29.7% (M6), 29.3% (M7) | first full run, `make grid-share` |
-| Static IR drop per rail | at most 3% | 3.01% VDD, 3.10% VSS | first full run, `ir` |
-| No M8, M9, V7 or V8 shapes in the GDS | none | none | first full run, `make gds-layers` |
-| Utilisation after scan swap | 52% | 52% (54% after global routing) | first full run, stage logs |
-| Standard cells | about 100,000 planned (specification, section 3.7), 150,000 allowed | 95,552 after synthesis; 106,043 logic instances routed in the first full run | `size`; first full run, `make slvt-share` |
+| Throughput (bench_tile_cycles) | at most 128 | 128.00 | third full run, `bench` |
+| Setup, func and shift, every corner, routed | no negative slack | +56.0 ps at SS (func) | third full run, `slack` |
+| Hold, func and shift, every corner, routed | no negative slack | +4.6 ps at FF, +22.7 ps at SS | third full run, `slack` |
+| Clock insertion delay, every corner | at most 350 ps | 265.0 to 330.8 ps SS, 201.6 to 252.3 ps TT, 167.8 to 210.5 ps FF | third full run, `make clock-tree-figures` |
+| Clock skew, every corner | at most 80 ps | 65.8 ps SS, 50.7 ps TT, 42.7 ps FF | third full run, `make clock-tree-figures` |
+| Port-register skew | at most 45 ps | 28.4 ps | third full run, `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 57.9 ps | third full run, `clocks` |
+| Slew at SS | at most 0.32 ns | 9 pins over, worst 0.363 ns (open) | third full run, `electrical` |
+| SLVT share of logic instances | at most 25% | 22.28% | third full run, `make slvt-share` |
+| Idle cell power against full load | at most 15% | 4.7% | third full run, `make idle-power` |
+| Grid share of M6 and M7 tracks | at most 35% each | 29.7% (M6), 33.8% (M7) | third full run, `make grid-share` |
+| Static IR drop per rail | at most 3% | 2.58% (worst rail, 18.1 mV) | third full run, `ir` |
+| No M8, M9, V7 or V8 shapes in the GDS | none | none | third full run, `make gds-layers` |
+| Utilisation | 52% | 52.1% | third full run, `placement` |
+| Die area (frozen outline) | 50,390 to 50,400 um2 | 50,395.1 um2 | third full run, `goals` |
+| Standard cells | about 100,000 planned (specification, section 3.7), 150,000 allowed | 95,542 after synthesis, 98,205 placed | third full run, `size` and `placement` |
 
 ## Closed and open
 
 Closed: the specification and interface documents, the reference model,
 the RTL (frozen), the self-checking testbench (ten runs, bit-exact against
 the model), coverage (99.4% of lines, 98.8% of branches) and mutants at
-their bars in CI, the seven-layer platform derivation, constraints for the
-func and shift modes, and the flow from synthesis to GDS: scan swap and
-stitching, a threshold swap, the clock tree with its root gate and
-always-on branch, routing on M2 to M7 with no overflow and no violations by the router's own
-count, a threshold-swap ECO on the routed database, fill and the GDS.
-In the first full run the sign-off passed size, structure, antenna (the kit
-has no antenna rules), design, bench, placement, equivalence, coverage,
-crossings, grid, gate-level simulation, parasitics, corners, mutants,
-macros, power, exceptions, constraints and SDC, and the own checks passed
-the four-state reset simulation, the scan shift simulation through all 16
-chains, the SLVT share, idle power, the grid share and the M8 and M9
-check, each with its failing case.
+their bars, the seven-layer platform derivation, constraints for the func
+and shift modes, and the flow from synthesis to GDS with its routed ECO.
+In the third full run the sign-off passed size, structure, design, bench,
+coverage, crossings, equivalence, the RTL comparison, gate-level
+simulation, placement, macros, grid, power, IR drop, routing, DRC, LVS,
+parasitics, corners, slack, clocks, constraints, exceptions, SDC and goals,
+and recorded `runs/signoff.csv`. The own checks passed the four-state
+reset simulation, the scan shift simulation through all 16 chains, the
+SLVT share, idle power, the grid share, the clock tree figures at every
+corner and the M8 and M9 check, each with its failing case.
 
-Open, each listed in `signoff/pending` with its figure from the second
-run: hold at FF and in shift mode, clock insertion, skew, clock-pin slew
-and port-register skew, slew on the sum-store address wires, IR drop just
-over 3%, the register comparison against the RTL and the run record.
-Routing, DRC and LVS, open in the full run because its ECO dropped the
-router's patches, passed in the second run. The causes
-read so far are in `runs/first_full_run.rst`. The planned size is corrected to
-about 100,000 cells at 2 pixels per cycle, derived by unit in the
-specification, section 3.7. `make
--j 3 ci` took 23 minutes from a clean clone of c5c4cc4, over its 20-minute
-aim, mostly in global placement.
-
-The datapath width is 2 pixels per cycle. A width of 1 would halve the
-datapath but take 256 cycles per tile, over the 128-cycle throughput limit,
-so it is not built.
+Open: 9 slew misses at SS on the sum-store capture select, listed in
+`signoff/pending`. The third run is not a single clean checkout: its clone
+was brought forward between stages, and its final stage took the netlist
+name fix of 24bed3d without the matching placement change, so a clean
+`make signoff` at the head has not run. CI time was 23 minutes at c5c4cc4
+against its 20-minute aim; the flow now runs at 12 threads and the early
+check beside the CI checks, which has not been timed on a quiet machine.
 
 ## Hand-off views
 

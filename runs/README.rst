@@ -34,6 +34,8 @@ the rules that stock blocks keep clean.
    select logic at the pins     after placement   +119.5      0            -     -         -    -           sum_store_placement.rst
    clock tree runs a to c       global route      see record  -            -     0         -    -           clock_tree_structure.rst
    placed clock trunk           global route      see record  -            -     0         -    -           clock_trunk.rst
+   full run 3, global route     global route      +21.7       -            +8.0  0         -    25,737 um2  third_full_run.rst
+   full run 3, routed and ECO   sign-off          +56.0       0            +4.6  0         0    13,856 um2  third_full_run.rst
 
 The platform derivation and the outline are recorded in
 platform_seven_layers.rst and synthesis_outline.rst. The placed layout

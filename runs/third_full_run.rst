@@ -128,3 +128,77 @@ name without being that port's net. This run took only the final stage's
 rename: its placement is that of the script before 24bed3d, and it ran
 again from the final stage. The placement fix itself has not been through
 a full run.
+
+5 Sign-off
+==========
+
+The sign-off ran again on the final database with the rename
+(``signoff run -j 6 --record``, about 28 minutes). It passed 22 checks and
+failed rtl, ir, slack, clocks and record only on their pending rows, under
+which nothing failed any more, so those rows were removed. The one open
+check is electrical:
+
+.. code-block:: text
+
+   fail slew/func/SS: 9 pins over; worst u_sum_store/_4179_/B2 0.3634 ns (at most 0.32),
+        u_sum_store/capture_select[0][3]$_DFF_P_/D 0.3537 ns (at most 0.32)
+   SIGNOFF FAIL stresa_mfnr (not signed off): 22 passed; failed: rtl, ir, slack, clocks, record;
+        open: electrical
+
+The main figures of the run are listed below, against the second run.
+
+.. code-block:: text
+
+   Figure                          Second run             Third run
+   Setup slack, SS                 met                    +56.0 ps
+   Hold slack, FF (func, shift)    -57.7, -114.7 ps       +4.6 ps
+   Port-register skew              103 ps                 28.4 ps
+   Clock-pin slew at TT            178 ps                 57.9 ps
+   Slew misses at SS               78, worst 0.890 ns     9, worst 0.363 ns
+   Ports without a buffer          10                     0
+   Static IR drop, worst rail      3.17%                  2.58% (18.1 mV)
+   Register comparison             172 differ             pass
+   Wire length                     758,920 um             630,435 um
+   Cells after synthesis           98,353                 95,542
+   Total power (workload)          -                      104.2 mW
+
+The M7 and M6 wire (58,594 and 173,737 um) is now 37% of the total. The
+rtl check's register mismatch is gone with the accumulator names, and its
+remaining alternatives proved every point.
+
+6 Own checks
+============
+
+The own checks ran beside the sign-off on the same final files. All of
+them passed, each with its failing case failing, except the failing case
+of the SLVT share: its input, the placed database before the threshold
+swap, now holds 23.55% SLVT cells and passes. The failing case was
+replaced by a database with every third logic cell swapped to SLVT, which
+reads 48.01% and fails (tests/faults/slvt_heavy.py), and that case was run
+on this run's database by hand.
+
+.. code-block:: text
+
+   Check                  Figure                                       Limit
+   Clock tree, SS         265.0 to 330.8 ps, skew 65.8 ps              350, 80 ps
+   Clock tree, TT         201.6 to 252.3 ps, skew 50.7 ps              350, 80 ps
+   Clock tree, FF         167.8 to 210.5 ps, skew 42.7 ps              350, 80 ps
+   SLVT share             22.28% of 98,205 logic instances             25%
+   Grid share             29.7% (M6), 33.8% (M7)                       35%
+   Idle power             4.7% of full load                            15%
+   Scan shift             16 chains, 2,316 cycles                      pass
+   Four-state reset       pass
+   M8 and M9 in the GDS   none                                         none
+
+The same clock tree script as in the second run meets the tree targets
+here. The trimmed netlist, the select logic at the macro pins and the
+resized grid changed the sink spread, and the routed tree arrived 90 ps
+earlier at its latest sink than in the second run.
+
+7 Not run or not checked
+========================
+
+The run is not a single clean checkout: its clone was brought forward
+between stages, and the placement fix of 24bed3d did not run in it. The
+hand-off views were built from this run (``make handoff``), and the model
+check was not repeated on them. CI time was not measured.

@@ -35,7 +35,7 @@ the rules that stock blocks keep clean.
    clock tree runs a to c       global route      see record  -            -     0         -    -           clock_tree_structure.rst
    placed clock trunk           global route      see record  -            -     0         -    -           clock_trunk.rst
    full run 3, global route     global route      +21.7       -            +8.0  0         -    25,737 um2  third_full_run.rst
-   full run 3, routed and ECO   sign-off          +56.0       0            +4.6  0         0    13,856 um2  third_full_run.rst
+   full run 3, routed and ECO   sign-off          +56.0       0            +4.6  0         0    -           third_full_run.rst
 
 The platform derivation and the outline are recorded in
 platform_seven_layers.rst and synthesis_outline.rst. The placed layout

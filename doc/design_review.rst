@@ -208,10 +208,15 @@ given. The findings are listed below.
        delay buffers. Insertion reached 421 ps and skew 147 ps at SS in the
        second run, and the port registers sat 103 ps from the mean arrival.
      - high
-     - Open. A placed trunk from the root gate and the always-on buffer to
-       the centres of the sink groups, with the builder below it, is the
-       planned structure (section 4.2).
-     - clock tree figures at every corner, sign-off clocks check
+     - The tree keeps the root gate and the always-on buffer at the port
+       with the builder below them. A placed trunk to the centres of the
+       sink groups was built and lost to it, because gated branches under
+       a listed trunk are not balanced. On the trimmed netlist with the
+       sum-store select logic at its pins, the routed tree meets insertion
+       (331 ps), skew (65.8 ps), port skew (28.4 ps) and clock-pin slew
+       (57.9 ps) in the third full run.
+     - clock tree figures at every corner, sign-off clocks check (third
+       full run)
 
 2 Coverage
 ==========

@@ -14,16 +14,16 @@ Stresa-MFNR is delivered as a hard block of 283.23 um by 177.93 um on the
 seven-layer ASAP7 stack (M1 to M7). The SoC places one instance in each of
 its two ISP pipes. Tiles enter on a 64-bit AXI4-Stream at 800 MHz (fab_clk)
 on the west edge, and merged bins leave on a 64-bit AXI4-Stream at 1.1 GHz
-(core_clk) on the east edge. The block contains about 106,000 cells and ten
+(core_clk) on the east edge. The block contains about 98,000 placed cells and ten
 SRAM macros, eight fakeram_256x128 in a band along the north edge and two
 fakeregfile_64x64.
 
 Port behaviour and packet formats are given in the Stresa-MFNR interface
 specification, and the design in the Stresa-MFNR burst merge specification.
 This datasheet gives what the chip must connect and time. Figures marked
-run 2 were read from the final database of the second full run
-(``build/flow/final.odb`` of that run) and will be refreshed from the release
-run.
+run 2 were read from the final database of the second full run, and those
+marked run 3 from the third full run. All of them will be refreshed from
+the release run.
 
 2 Ports
 =======
@@ -142,22 +142,22 @@ With no layer above M7, the chip's grid reaches the block only at its edges.
 The block's VDD and VSS pins are the ends of its M7 straps on the north and
 south edges and of its M6 straps on the west and east edges. Every strap is
 0.544 um wide, and each pin shape is 0.032 um deep at the edge. The pins of
-run 2 are listed below, with the centre lines of the first and last strap.
+run 3 are listed below, with the centre lines of the first and last strap.
 
 .. code-block:: text
 
    Net  Layer  Edges          Pins a side  First (um)  Last (um)   Pitch
-   VDD  M7     north, south   58           x 4.680     x 278.280   4.80 um
-   VSS  M7     north, south   59           x 2.280     x 280.680   4.80 um
+   VDD  M7     north, south   67           x 4.360     x 278.920   4.16 um
+   VSS  M7     north, south   68           x 2.280     x 281.000   4.16 um
    VDD  M6     west, east     36           y 4.725     y 174.825   4.86 um
    VSS  M6     west, east     36           y 2.295     y 172.395   4.86 um
 
 The chip must meet every pin with a strap of its own on the same layer and
 of at least the same width, so that each strap end is fed. The block's
 static drop was signed off with a feed at each of these points and at no
-other. In run 2 it was 3.07% on VDD and 3.17% on VSS, over the 3% limit, so
-the drop of the chip's grid up to the edge comes on top of a block figure
-that is already at its limit. The grid inside the block is given in the
+other. In run 3 the worst rail dropped 2.58% (18.1 mV) against the 3% limit, so
+the chip's grid may add at most 0.42% of the supply up to the block's
+edge. The grid inside the block is given in the
 Stresa-MFNR power grid datasheet.
 
 7 Keep-outs and halos

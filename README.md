@@ -49,7 +49,7 @@ Each target is listed below with the third full run's figure.
 | SLVT share of logic instances | at most 25% | 22.28% | third full run, `make slvt-share` |
 | Idle cell power against full load | at most 15% | 4.7% | third full run, `make idle-power` |
 | Grid share of M6 and M7 tracks | at most 35% each | 29.7% (M6), 33.8% (M7) | third full run, `make grid-share` |
-| Static IR drop per rail | at most 3% | 2.58% (worst rail, 18.1 mV) | third full run, `ir` |
+| Static IR drop per rail | at most 3% | 2.40% VDD, 2.58% VSS (18.1 mV) | third full run, `ir` |
 | No M8, M9, V7 or V8 shapes in the GDS | none | none | third full run, `make gds-layers` |
 | Utilisation | 52% | 52.1% | third full run, `placement` |
 | Die area (frozen outline) | 50,390 to 50,400 um2 | 50,395.1 um2 | third full run, `goals` |

@@ -230,11 +230,11 @@ The status of the covering tests is listed below.
    bench runs (workload to resets_both)          written, pass on the RTL
    transposer, sum-store and lane assertions     written, silent on every bench run
    FIFO unit test                                written, passes 100 seeds
-   bench on the netlist (gatesim)                not run; no final netlist yet
+   bench on the netlist (gatesim)                pass, third full run
    four-state reset simulation                   written, passes on the RTL
    CI floorplan check, signoff run --early       written, pass on the placed design
-   sign-off IR check with edge sources           not run; no routed layout yet
-   grid note script                              not written
-   routed timing of the sum-store read           not run; no routed layout yet
+   sign-off IR check with edge sources           pass, third full run (2.58%)
+   grid share script, grid datasheet             pass, third full run (33.8% on M7)
+   routed timing of the sum-store read           setup met, third full run; 9 slew misses open
 
 A row stays open until every test named in it passes.

@@ -126,8 +126,9 @@ the written netlist was wrong. The placement stage now renames the core
 side (24bed3d), and the final stage renames any net that carries a port's
 name without being that port's net. This run took only the final stage's
 rename: its placement is that of the script before 24bed3d, and it ran
-again from the final stage. The placement fix itself has not been through
-a full run.
+again from the final stage. The placement fix was run once on this run's
+``7_scan_stitch.odb`` alone: it added the same 101 buffers, and every port's
+net then carries the port's name. It has not been through a full run.
 
 5 Sign-off
 ==========

@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Threshold swaps and hold buffers on the routed database
+# Threshold swaps, slew and hold repair on the routed database
 # ============================================================================
 
 source $::env(FLOW_SCRIPTS)/common.tcl
@@ -192,6 +192,23 @@ foreach inst [$block getInsts] {
 routing_layers
 global_route -start_incremental
 
+# Slew is repaired on the extracted parasitics, since the global-route
+# estimate read the long sum-store select nets under the 0.32 ns limit that
+# they missed once routed. Between the first route and the ECO's reroute,
+# with sign-off's own extraction, the same pins moved by up to 4% (14 ps),
+# so the repair keeps a 10% margin. A net that the repair splits keeps its
+# old parasitics until the next extraction, so a driver can still read
+# slightly over the limit here.
+repair_design -slew_margin 10 -cap_margin 10
+
+set slew_repairs 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr slew_repairs
+  }
+}
+
 repair_timing -hold -hold_margin 8 -max_buffer_percent 1
 
 # repair_timing can leave a few endpoints (RSZ-0064). Each gets a chain of
@@ -286,6 +303,7 @@ write_stage $::env(STAGE_OUTPUT)
 
 lappend summary "Threshold swaps: $setup_swaps for setup, $hold_swaps for hold"
 lappend summary [format "SLVT share after the ECO: %.2f%%" [expr {100.0 * [slvt_share $block]}]]
+lappend summary "Slew repair: $slew_repairs new or resized cells"
 lappend summary "Hold ECO: [llength $changed] new or resized cells, $mend_buffers of them mending buffers, $rerouted nets routed again"
 # The new nets have no parasitics until the extraction stage.
 lappend summary {*}[timing_lines "After the ECO, before extraction"]

@@ -18,6 +18,12 @@ read_verilog $::env(STAGE_INPUT)
 link_design $::env(DESIGN_NAME)
 read_sdc $::env(SDC_FILE)
 
+# opt_hier disconnects an output bit that the parent never reads, but the
+# module keeps the port, and insbuf gives it a buffer of its own. In the
+# flat database those buffers drive nothing, so they are removed here, and
+# the scan swap then removes the ties that fed them.
+eliminate_dead_logic
+
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------

@@ -147,8 +147,26 @@ low.
   decided nothing.
 - The netlist was not placed or timed after placement. The SLVT share,
   slack and slew figures of full run 1 do not apply to it.
-- The open port bits keep their buffers and ties, 288 cells.
+- The open port bits kept their buffers and ties, 288 cells, until the
+  floorplan stage took them out (section 6).
 - The RTL still has tile_done_drop, which no rule of the block
   specification (section 3.5) uses, and the unread bits of tile_beat_data
   and of the tile record. Synthesis now removes their logic, so narrowing
   them in the frozen RTL would remove no further cell.
+
+6 Open port bits
+================
+
+The floorplan stage now runs ``eliminate_dead_logic`` on the flat database
+right after linking, which removes every cell whose output reaches no load.
+On the synthesised netlist of the third full run it removed exactly the 272
+buffers, and the scan swap's tie removal then takes the 16 ties that fed
+them. The fourth full run's floorplan log shows the same count.
+
+.. code-block:: text
+
+   Removed 272 unused instances and 272 unused nets.
+
+The synthesised netlist, and so the sign-off's ``synth_cells`` figure,
+still holds the 288 cells, because Yosys keeps a module's port even where
+opt_hier has disconnected it in the parent.

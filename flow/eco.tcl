@@ -192,6 +192,130 @@ foreach inst [$block getInsts] {
 routing_layers
 global_route -start_incremental
 
+# ----------------------------------------------------------------------------
+# Port-register clock arrival
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival at each clock's port
+# registers, and sign-off allows every port register 5% of the period
+# (45 ps) from that mean. In the fourth full run a scan chain's last flop,
+# on a gated branch of the always-on tree, arrived 46 ps after the core_clk
+# mean. A port register more than 30 ps later than its mean therefore takes
+# its clock from the input of its clock buffer, one buffer at a time. It
+# stays on the same gated or free clock, so no function changes.
+proc port_registers {block} {
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            foreach source [[$input getNet] getITerms] {
+              if {[$source isOutputSignal] && [[[$source getInst] getMaster] findMTerm CLK] ne "NULL"} {
+                dict set registers [[$source getInst] getName] 1
+              }
+            }
+          }
+        }
+      } else {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            foreach sink [[$output getNet] getITerms] {
+              if {[[$sink getMTerm] getName] in {D SI} && [[[$sink getInst] getMaster] findMTerm CLK] ne "NULL"} {
+                dict set registers [[$sink getInst] getName] 1
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+# A clock pin's driver is found by the master's pin direction, because
+# clock nets carry no signal terminals in isOutputSignal's sense.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc clock_root {net} {
+  for {set step 0} {$step < 50 && $net ne "NULL"} {incr step} {
+    if {[$net getName] in {core_clk fab_clk}} {
+      return [$net getName]
+    }
+    set driver [clock_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc clock_arrival {inst} {
+  get_property [get_pins [$inst getName]/CLK] arrival_max_rise
+}
+
+set clock_moves 0
+set port_insts [lmap name [port_registers $block] {$block findInst $name}]
+foreach clock {core_clk fab_clk} {
+  set members {}
+  foreach inst $port_insts {
+    if {[clock_root [[$inst findITerm CLK] getNet]] eq $clock} {
+      lappend members $inst
+    }
+  }
+  if {[llength $members] == 0} {
+    continue
+  }
+  set total 0.0
+  foreach inst $members {
+    set total [expr {$total + [clock_arrival $inst]}]
+  }
+  set mean [expr {$total / [llength $members]}]
+  foreach inst $members {
+    for {set step 0} {$step < 3 && [clock_arrival $inst] - $mean > 30.0} {incr step} {
+      set clock_pin [$inst findITerm CLK]
+      set leaf [$clock_pin getNet]
+      set buffer [clock_driver $leaf]
+      # A buffer left without sinks would drive nothing, so it keeps its
+      # last register.
+      if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]] || [llength [$leaf getITerms]] < 3} {
+        break
+      }
+      set upstream [[$buffer findITerm A] getNet]
+      puts [format "Port register %s: %.1f ps against a %s mean of %.1f ps, clock moved to %s" \
+        [$inst getName] [clock_arrival $inst] $clock $mean [$upstream getName]]
+      $clock_pin disconnect
+      $clock_pin connect $upstream
+      incr clock_moves
+    }
+  }
+  lappend summary [format "Port registers on %s: %d, mean arrival %.1f ps" $clock [llength $members] $mean]
+}
+lappend summary "Port-register clock moves: $clock_moves"
+
+# ----------------------------------------------------------------------------
+# Slew and hold repair
+# ----------------------------------------------------------------------------
+
 # Slew is repaired on the extracted parasitics, since the global-route
 # estimate read the long sum-store select nets under the 0.32 ns limit that
 # they missed once routed. Between the first route and the ECO's reroute,
@@ -272,7 +396,7 @@ foreach inst $locked {
 # access.
 set rerouted 0
 foreach net [$block getNets] {
-  if {[llength $changed] == 0 || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+  if {([llength $changed] == 0 && $clock_moves == 0) || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
     continue
   }
   set wire [$net getWire]

@@ -36,11 +36,14 @@ the rules that stock blocks keep clean.
    placed clock trunk           global route      see record  -            -     0         -    -           clock_trunk.rst
    full run 3, global route     global route      +21.7       -            +8.0  0         -    25,737 um2  third_full_run.rst
    full run 3, routed and ECO   sign-off          +56.0       0            +4.6  0         0    -           third_full_run.rst
+   full run 4, global route     global route      +16.2       -            +0.2  0         -    -           fourth_full_run.rst
+   full run 4, first ECO        sign-off          +76.9       0            +6.3  0         0    13,829 um2  fourth_full_run.rst
+   full run 4, port clock ECO   sign-off (PASS)   +79.3       0            +6.7  0         0    13,829 um2  fourth_full_run.rst
 
 The platform derivation and the outline are recorded in
 platform_seven_layers.rst and synthesis_outline.rst. The placed layout
-picture is placed_layout.png and the routed one routed_layout.png, both of
-the third full run and drawn by ``make layout-picture`` (``PICTURE_ODB`` and
+picture is placed_layout.png, of the third full run, and the routed one
+routed_layout.png, of the fourth full run's final database, both drawn by ``make layout-picture`` (``PICTURE_ODB`` and
 ``PICTURE_PNG`` select the database and the file), with cells coloured by
 unit and the macros in dark grey. Clock tree experiments after full run 1
 are in clock_tree_balance.rst. The rtl check's register mismatches of both
@@ -49,4 +52,5 @@ static IR limit is recorded in power_grid_sizing.rst, the reset-port hold
 and the routed hold-buffer ECO in hold_closure.rst, the comparison of the
 Liberty models with the routed netlist in model_check.rst, and the clock
 tree runs after the second run in clock_tree_structure.rst and
-clock_trunk.rst.
+clock_trunk.rst. The four mutants that the top bench cannot catch are
+traced in mutant_survivors.rst.

@@ -199,8 +199,11 @@ given. The findings are listed below.
      - high
      - The cells that serve one macro alone are placed by query in the
        channel rows beside its pins before global placement, and
-       legalised after it (section 6.2).
+       legalised after it (section 6.2). The capture-select nets that
+       still read over 0.32 ns once extracted (9 in the third full run)
+       are repaired by the routed ECO with a 10% slew margin.
      - sum-store placement record, sign-off slack and electrical checks
+       (fourth full run)
    * - C3
      - The tree builder moves the root gate from the port to the middle of
        the datapath sinks and starts the always-on branch from the middle of
@@ -212,10 +215,14 @@ given. The findings are listed below.
        with the builder below them. A placed trunk to the centres of the
        sink groups was built and lost to it, because gated branches under
        a listed trunk are not balanced. On the trimmed netlist with the
-       sum-store select logic at its pins, the routed tree meets insertion
+       sum-store select logic at its pins, the routed tree met insertion
        (331 ps), skew (65.8 ps), port skew (28.4 ps) and clock-pin slew
-       (57.9 ps) in the third full run.
-     - clock tree figures at every corner, sign-off clocks check (third
+       (57.9 ps) in the third full run. In the fourth, a scan chain's last
+       flop behind a gated branch sat 46.1 ps after the port-register mean,
+       so the routed ECO now moves a late port register one clock buffer up
+       its branch. The final database meets insertion (340.7 ps), skew
+       (67.8 ps), port skew (34.6 ps) and clock-pin slew (51.3 ps).
+     - clock tree figures at every corner, sign-off clocks check (fourth
        full run)
 
 2 Coverage
@@ -230,11 +237,11 @@ The status of the covering tests is listed below.
    bench runs (workload to resets_both)          written, pass on the RTL
    transposer, sum-store and lane assertions     written, silent on every bench run
    FIFO unit test                                written, passes 100 seeds
-   bench on the netlist (gatesim)                pass, third full run
+   bench on the netlist (gatesim)                pass, fourth full run
    four-state reset simulation                   written, passes on the RTL
    CI floorplan check, signoff run --early       written, pass on the placed design
-   sign-off IR check with edge sources           pass, third full run (2.58%)
-   grid share script, grid datasheet             pass, third full run (33.8% on M7)
-   routed timing of the sum-store read           setup met, third full run; 9 slew misses open
+   sign-off IR check with edge sources           pass, fourth full run (2.51%)
+   grid share script, grid datasheet             pass, fourth full run (33.8% on M7)
+   routed timing of the sum-store read           setup and slew met, fourth full run
 
 A row stays open until every test named in it passes.

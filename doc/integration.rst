@@ -20,16 +20,15 @@ fakeregfile_64x64.
 
 Port behaviour and packet formats are given in the Stresa-MFNR interface
 specification, and the design in the Stresa-MFNR burst merge specification.
-This datasheet gives what the chip must connect and time. Figures marked
-run 2 were read from the final database of the second full run, and those
-marked run 3 from the third full run. All of them will be refreshed from
-the release run.
+This datasheet gives what the chip must connect and time. Its figures were
+read from the views that ``make handoff`` built from the final database of
+the fourth full run, the release run, unless a figure names another run.
 
 2 Ports
 =======
 
 Every signal pin sits on the die edge. The table below was written by
-``scripts/handoff_pins.py`` from the placed pins of run 2. Positions run
+``scripts/handoff_pins.py`` from the placed pins of the release run. Positions run
 along the edge from the die origin (y on the west and east edges, x on the
 south edge), in um.
 
@@ -75,16 +74,18 @@ clocks are listed below.
 
 The insertion delay from each clock port to the block's registers is part
 of the Liberty models (min_clock_tree_path and max_clock_tree_path on the
-clock pins). The values in the func models of run 2 are listed below, rise
-edge, in ps. They hold the block's 5% derates, and their spread is the
-block's own skew, which is over its 80 ps target in run 2.
+clock pins). The values in the func models of the release run are listed
+below, rise edge, in ps. They are the model writer's own trace of the tree,
+written from constraints without a driving cell on the clock ports, and
+read lower than the block's own clock tree figures (272.9 to 340.7 ps at
+SS from the core_clk port). The difference has not been traced.
 
 .. code-block:: text
 
    Corner   core_clk min   core_clk max   fab_clk min   fab_clk max
-   SS       204.4          353.9          121.7         156.1
-   TT       162.0          299.0          95.7          125.6
-   FF       137.9          271.5          82.6          110.5
+   SS       200.0          274.3          112.2         133.2
+   TT       157.9          216.4          87.4          104.8
+   FF       132.9          186.1          74.2          90.4
 
 The chip's tree must deliver each clock to its port so that the chip's
 registers on the block's ports are clocked at the block's mean arrival. The
@@ -142,7 +143,8 @@ With no layer above M7, the chip's grid reaches the block only at its edges.
 The block's VDD and VSS pins are the ends of its M7 straps on the north and
 south edges and of its M6 straps on the west and east edges. Every strap is
 0.544 um wide, and each pin shape is 0.032 um deep at the edge. The pins of
-run 3 are listed below, with the centre lines of the first and last strap.
+the release run are listed below, with the centre lines of the first and
+last strap.
 
 .. code-block:: text
 
@@ -155,9 +157,9 @@ run 3 are listed below, with the centre lines of the first and last strap.
 The chip must meet every pin with a strap of its own on the same layer and
 of at least the same width, so that each strap end is fed. The block's
 static drop was signed off with a feed at each of these points and at no
-other. In run 3 the worst rail dropped 2.58% (18.1 mV) against the 3% limit, so
-the chip's grid may add at most 0.42% of the supply up to the block's
-edge. The grid inside the block is given in the
+other. In the release run the worst rail dropped 2.51% (17.6 mV, VSS)
+against the 3% limit, so the chip's grid may add at most 0.49% of the
+supply up to the block's edge. The grid inside the block is given in the
 Stresa-MFNR power grid datasheet.
 
 7 Keep-outs and halos
@@ -236,18 +238,18 @@ The SRAM views are characterised at the typical corner only. Their arcs
 carry a 10% derate at SS and FF, and every timing and power figure that
 rests on them is an estimate.
 
-The Liberty models err optimistic on hold at every port group. The model
-check of run 2 (run record "Model check of the Liberty views") found hold
-slack 11 to 91 ps better through the models than through the netlist with
-SPEF, at SS and FF. Setup agreed within 5 ps on the tile input and the
-output stream, was 30 to 60 ps better through the models on m_axis_tready
-and scan_in and 30 to 35 ps worse on scan_out. Hold at the block's ports
-must therefore be signed off flat, or with at least 91 ps of margin on the
+The Liberty models err optimistic on hold at the outputs. The model check
+of the release run (run record "Model check of the Liberty views") found
+output hold slack 37 to 93 ps better through the models than through the
+netlist with SPEF, at SS and FF, and setup 12 to 60 ps better on the tile
+input, m_axis_tready and scan_in. Input hold agreed within 22 ps. Hold at
+the block's outputs, and setup at its inputs, must therefore be signed off
+flat, or with at least 93 ps of hold and 60 ps of setup margin on the
 models.
 
-Run 2 did not pass sign-off. Hold at FF and in shift mode, clock skew and
-clock-pin slew, slew on the sum-store address wires and the static drop are
-open, and the views will be written again from the release run.
+The release run passed sign-off with setup +79.3 ps at SS and hold +6.7 ps
+at FF inside the block. Hold inside the block is that thin, so a flat chip
+timing run should include the block's internal hold paths as well.
 
 11 Seven-layer stack
 ====================

@@ -10,20 +10,19 @@ seven-layer ASAP7 stack (M1 to M7).
 
 ![Routed layout](runs/routed_layout.png)
 
-The picture is the routed database of the third full run, with cells coloured
-by unit, the SRAM macros in dark grey and the M6 and M7 straps in pale
-colours below the cells. `make layout-picture` draws it
+The picture is the routed database of the fourth full run, with cells
+coloured by unit, the SRAM macros in dark grey and the M6 and M7 straps in
+pale colours below the cells. `make layout-picture` draws it
 (`scripts/unit_boxes.py`, then `scripts/unit_picture.py`).
 
-**Status: not signed off.** The third full run of `make signoff` ran the
-flow of commit 405cbd4 with the final stage of 24bed3d (record
-`runs/third_full_run.rst`). It gave SIGNOFF FAIL only on pending rows that
-no longer covered a failure, which are now removed.
-One item stays open: 9 slew misses at SS on the sum-store capture select
-(worst 0.363 ns against 0.32 ns). Setup, hold in both modes, the clock
-targets, IR drop, routing, DRC, LVS, equivalence, the RTL comparison and
-the gate-level bench pass, and every own check passes. The figures below
-come from that run unless the row says otherwise.
+**Status: SIGNOFF PASS.** The fourth full run of `make signoff` (record
+`runs/fourth_full_run.rst`) gave SIGNOFF PASS with 27 checks passed and
+none failed, and every own check passed with its failing case. Its routed
+database was built in a clean clone of commit 4874a6e, and its ECO, final
+stage and sign-off were run again in that clone at commit 1a3df0a, whose
+only flow change is the ECO script. A single clean-checkout run at 1a3df0a
+has not been made. The figures below come from that run unless the row
+says otherwise.
 
 ## RTL freeze
 
@@ -34,26 +33,26 @@ a report, a review or a failing test, named in its commit.
 
 ## Targets
 
-Each target is listed below with the third full run's figure.
+Each target is listed below with the fourth full run's figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput (bench_tile_cycles) | at most 128 | 128.00 | third full run, `bench` |
-| Setup, func and shift, every corner, routed | no negative slack | +56.0 ps at SS (func) | third full run, `slack` |
-| Hold, func and shift, every corner, routed | no negative slack | +4.6 ps at FF, +22.7 ps at SS | third full run, `slack` |
-| Clock insertion delay, every corner | at most 350 ps | 265.0 to 330.8 ps SS, 201.6 to 252.3 ps TT, 167.8 to 210.5 ps FF | third full run, `make clock-tree-figures` |
-| Clock skew, every corner | at most 80 ps | 65.8 ps SS, 50.7 ps TT, 42.7 ps FF | third full run, `make clock-tree-figures` |
-| Port-register skew | at most 45 ps | 28.4 ps | third full run, `clocks` |
-| Clock-pin slew at TT | at most 60 ps | 57.9 ps | third full run, `clocks` |
-| Slew at SS | at most 0.32 ns | 9 pins over, worst 0.363 ns (open) | third full run, `electrical` |
-| SLVT share of logic instances | at most 25% | 22.28% | third full run, `make slvt-share` |
-| Idle cell power against full load | at most 15% | 4.7% | third full run, `make idle-power` |
-| Grid share of M6 and M7 tracks | at most 35% each | 29.7% (M6), 33.8% (M7) | third full run, `make grid-share` |
-| Static IR drop per rail | at most 3% | 2.40% VDD, 2.58% VSS (18.1 mV) | third full run, `ir` |
-| No M8, M9, V7 or V8 shapes in the GDS | none | none | third full run, `make gds-layers` |
-| Utilisation | 52% | 52.1% | third full run, `placement` |
-| Die area (frozen outline) | 50,390 to 50,400 um2 | 50,395.1 um2 | third full run, `goals` |
-| Standard cells | about 100,000 planned (specification, section 3.7), 150,000 allowed | 95,542 after synthesis, 98,205 placed | third full run, `size` and `placement` |
+| Throughput (bench_tile_cycles) | at most 128 | 128.00 | fourth full run, `bench` |
+| Setup, func and shift, every corner, routed | no negative slack | +79.3 ps at SS (func) | fourth full run, `slack` |
+| Hold, func and shift, every corner, routed | no negative slack | +6.7 ps at FF, +16.6 ps at SS | fourth full run, `slack` |
+| Clock insertion delay, every corner | at most 350 ps | 272.9 to 340.7 ps SS, 205.3 to 260.4 ps TT, 166.7 to 217.9 ps FF | fourth full run, `make clock-tree-figures` |
+| Clock skew, every corner | at most 80 ps | 67.8 ps SS, 55.1 ps TT, 51.2 ps FF | fourth full run, `make clock-tree-figures` |
+| Port-register skew, func | at most 45 ps (core_clk), 62.5 ps (fab_clk) | 34.6 ps core_clk, 7.8 ps fab_clk, at SS | fourth full run, `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 51.3 ps | fourth full run, `clocks` |
+| Slew at SS | at most 0.32 ns | worst 0.301 ns, none over | fourth full run, `electrical` |
+| SLVT share of logic instances | at most 25% | 22.17% | fourth full run, `make slvt-share` |
+| Idle cell power against full load | at most 15% | 4.7% | fourth full run, `make idle-power` |
+| Grid share of M6 and M7 tracks | at most 35% each | 29.7% (M6), 33.8% (M7) | fourth full run, `make grid-share` |
+| Static IR drop per rail | at most 3% | 2.37% VDD, 2.51% VSS (17.6 mV) | fourth full run, `ir` |
+| No M8, M9, V7 or V8 shapes in the GDS | none | none | fourth full run, `make gds-layers` |
+| Utilisation | 52% | 52.1% | fourth full run, `placement` |
+| Die area (frozen outline) | 50,390 to 50,400 um2 | 50,395.1 um2 | fourth full run, `goals` |
+| Standard cells | about 100,000 planned (specification, section 3.7), 150,000 allowed | 95,542 after synthesis, 98,220 placed | fourth full run, `size` and `placement` |
 
 ## Closed and open
 
@@ -61,23 +60,29 @@ Closed: the specification and interface documents, the reference model,
 the RTL (frozen), the self-checking testbench (ten runs, bit-exact against
 the model), coverage (99.4% of lines, 98.8% of branches) and mutants at
 their bars, the seven-layer platform derivation, constraints for the func
-and shift modes, and the flow from synthesis to GDS with its routed ECO.
-In the third full run the sign-off passed size, structure, design, bench,
-coverage, crossings, equivalence, the RTL comparison, gate-level
-simulation, placement, macros, grid, power, IR drop, routing, DRC, LVS,
-parasitics, corners, slack, clocks, constraints, exceptions, SDC and goals,
-and recorded `runs/signoff.csv`. The own checks passed the four-state
-reset simulation, the scan shift simulation through all 16 chains, the
-SLVT share, idle power, the grid share, the clock tree figures at every
-corner and the M8 and M9 check, each with its failing case.
+and shift modes, the flow from synthesis to GDS with its routed ECO, and
+the sign-off. In the fourth full run the sign-off passed size, structure,
+design, bench, coverage, crossings, equivalence, the RTL comparison,
+gate-level simulation, placement, macros, grid, power, IR drop, routing,
+DRC, LVS, parasitics, corners, slack, electrical, clocks, constraints,
+exceptions, SDC, mutants and goals, and recorded `runs/signoff.csv`. The
+own checks passed the four-state reset simulation, the scan shift
+simulation through all 16 chains, the SLVT share, idle power, the grid
+share, the clock tree figures at every corner and the M8 and M9 check,
+each with its failing case. CI passed in 1,024 s (17.1 minutes) at the
+landing of commit a3093e3, inside its 20-minute aim.
 
-Open: 9 slew misses at SS on the sum-store capture select, listed in
-`signoff/pending`. The third run is not a single clean checkout: its clone
-was brought forward between stages, and its final stage took the netlist
-name fix of 24bed3d without the matching placement change, so a clean
-`make signoff` at the head has not run. CI time was 23 minutes at c5c4cc4
-against its 20-minute aim; the flow now runs at 12 threads and the early
-check beside the CI checks, which has not been timed on a quiet machine.
+Open or thin:
+
+- The run is not one clean checkout at the release commit (see Status).
+- Hold is met with +6.7 ps at FF, and the latest clock sink at SS is
+  9.3 ps inside the insertion limit.
+- Four mutants survive the top bench (7, 17, 22 and 109). None changes a
+  port in any bench run; the FIFO and sequencer unit tests catch 7 and
+  17 (`runs/mutant_survivors.rst`).
+- The unit tests under `tests/unit` are not part of CI.
+- The Liberty models err optimistic on hold at the ports
+  (`runs/model_check.rst`).
 
 ## Hand-off views
 

@@ -134,7 +134,32 @@ The placed count is 98,220 against 98,205 with 272 buffers fewer from the
 floorplan, because this run's clock tree and repairs added 494 more hold
 buffers (3,383 against 2,889).
 
-5 Not checked
+5 Release run and views
+=======================
+
+In the same clone at 1a3df0a, ``signoff run signoff/stresa_mfnr.toml -j 5
+--release --out build/signoff/release`` ran on the final database in 27
+minutes and compared the figures with ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS stresa_mfnr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``make handoff`` then built the views from that database in about 9
+minutes. Its checks printed the lines below, the last being the planted
+failing case.
+
+.. code-block:: text
+
+   result PASS
+   sdc check: PASS build/handoff/stresa_mfnr_func.sdc reads cleanly with the netlist and SPEF
+   sdc check: PASS build/handoff/stresa_mfnr_shift.sdc reads cleanly with the netlist and SPEF
+   sdc check: FAIL build/handoff/fault/missing_port.sdc: 1 lines of warnings or findings
+
+``make model-check`` on those views is recorded in model_check.rst.
+
+6 Not checked
 =============
 
 - The run is not one clean checkout at 1a3df0a. Its routed database came

@@ -164,8 +164,18 @@ failing case.
 
 - The run is not one clean checkout at 1a3df0a. Its routed database came
   from a clean checkout at 4874a6e and its ECO from 1a3df0a. Both commits
-  have the same flow up to the ECO, and the stages are redone by content,
-  so a clean run at 1a3df0a should repeat it, but that has not been run.
+  have the same flow up to the ECO, and the stages are redone by content.
+  A fresh clone of c218bff with an empty build was run through the clock
+  tree to test that. Its databases from 2_floorplan.odb to 10_cts_tree.odb
+  equal this run's byte for byte, and 1_synth.v differs only in the clone's
+  path inside the source attributes. 10_cts.odb holds the same instances,
+  masters, locations and net connections, and differs in 3 bytes that were
+  not traced. Global routing was repeated too. Its database holds the same
+  instances, masters, locations and net connections, its stage report
+  (slack, hold and slew lines) is identical and its final congestion line
+  reads the same demand (1,062,570), but the file is 48 bytes shorter, so
+  the stored guides were not compared. Detailed routing and the ECO were
+  not repeated, so their repeatability at 12 threads is not shown.
 - The ECO's port-register search traces one cell from each port and found
   81 core_clk registers where the sign-off counts 114. Its mean was 29.6 ps
   later than the sign-off's, because its arrivals carry the late derate.

@@ -21,7 +21,9 @@ none failed, and every own check passed with its failing case. Its routed
 database was built in a clean clone of commit 4874a6e, and its ECO, final
 stage and sign-off were run again in that clone at commit 1a3df0a, whose
 only flow change is the ECO script. A single clean-checkout run at 1a3df0a
-has not been made. The figures below come from that run unless the row
+has not been made. A fresh clone of the head repeated the flow through
+global routing with the same databases in instances, placement and nets
+(record, section 6); detailed routing and the ECO were not repeated. The figures below come from that run unless the row
 says otherwise.
 
 ## RTL freeze
@@ -81,7 +83,7 @@ Open or thin:
   port in any bench run; the FIFO and sequencer unit tests catch 7 and
   17 (`runs/mutant_survivors.rst`).
 - The unit tests under `tests/unit` are not part of CI.
-- The Liberty models err optimistic on hold at the ports
+- The Liberty models err optimistic on hold at the outputs
   (`runs/model_check.rst`).
 
 ## Hand-off views

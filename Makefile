@@ -29,6 +29,18 @@ cases-check:
 	diff -r -x README build/cases tests/cases
 
 # --------------------------------------------------------------------------
+# Unit tests
+# --------------------------------------------------------------------------
+
+.PHONY: unit
+
+unit:
+	$(PYTHON) tests/unit/fifo_run.py
+	bash tests/unit/sequencer_run.sh
+	bash tests/unit/front_run.sh
+	$(MAKE) -C tests/unit all PYTHON=$(PYTHON)
+
+# --------------------------------------------------------------------------
 # Sign-off groups run in CI
 # --------------------------------------------------------------------------
 
@@ -40,7 +52,7 @@ early: $(FLOW_PLACED_ODB)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_PLACED_ODB) \
 	    --out build/signoff/ci_early
 
-ci: model-test cases-check bench flow-ci early floorplan-check floorplan-check-fault
+ci: model-test cases-check unit bench flow-ci early floorplan-check floorplan-check-fault
 
 # --------------------------------------------------------------------------
 # Full sign-off

@@ -47,7 +47,7 @@ caught.
    17      root-gate tail test inverted             root gate closed when idle               0                 tests/unit/sequencer_tb.sv
                                                     (section 4.2), open 4,121 idle cycles
    22      transposer bank 0 write gate stuck open  none stated                              0                 nothing
-   109     product_valid reset one cycle late       valid bits clear in the first reset      0                 nothing
+   109     product_valid reset one cycle late       valid bits clear in the first reset      0                 tests/unit/front_tb.sv
                                                     cycle (section 5.4), 9 late clears
 
 Mutant 7 cannot reach the ports in simulation because the core's copy of
@@ -65,16 +65,21 @@ its write enable (299,369 extra write-clock cycles over the ten runs for
 mutant 22). The specification states no rule for the transposer gates
 outside reset.
 
-Mutant 109 shows only in a one-cycle core reset, because the only load of
-product_valid is held in reset itself, and a core reset lasts at least 44
-cycles by the specification. A shorter reset has no specified outcome.
+Mutant 109 shows at the ports only in a one-cycle core reset, because the
+only load of product_valid is held in reset itself, and a core reset lasts
+at least 44 cycles by the specification. A shorter reset has no specified
+outcome. The front-end unit test now reads 28 valid bits of ingest, both
+DFTs and the transposer after the first edge of each core reset, and needs
+at least one of them set before the mid-traffic reset. With the mutation
+applied to a scratch copy of the RTL it fails ("valid bits
+0000000000000000000000100000 still set after the first reset edge", reset
+run); the unmutated RTL passes all three runs.
 
 4 Open
 ======
 
-- The unit tests that catch mutants 7 and 17 are not part of CI or of the
-  sign-off's count, which takes only benches of the top.
-- Mutant 109 could be caught by a unit check of the first-cycle clear in
-  the front-end bench. It has not been written.
+- The unit tests that catch mutants 7, 17 and 109 run in CI (``make
+  unit``), but not in the sign-off's count, which takes only benches of
+  the top, so the sign-off still lists the four as survivors.
 - Mutant 22 waits for a rule on the transposer write gates outside reset.
 - The idle power check was not run on the mutant 17 netlist.

@@ -41,6 +41,7 @@ all: wiener sum_store
 # ----------------------------------------------------------------------------
 
 $(BUILD)/wiener/Vwiener_tb: $(WIENER_SOURCES)
+	mkdir -p $(BUILD)
 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module wiener_tb -Mdir $(BUILD)/wiener \
 	    $(WIENER_SOURCES) > $(BUILD)/wiener_build.log 2>&1 || (cat $(BUILD)/wiener_build.log; false)
 
@@ -54,6 +55,7 @@ wiener: $(BUILD)/wiener/Vwiener_tb
 # ----------------------------------------------------------------------------
 
 $(BUILD)/sum_store/Vsum_store_tb: $(STORE_SOURCES)
+	mkdir -p $(BUILD)
 	$(VERILATOR) $(VERILATOR_FLAGS) -Wno-MULTIDRIVEN -Wno-WIDTHEXPAND -Wno-LATCH -Wno-INITIALDLY \
 	    --top-module sum_store_tb -Mdir $(BUILD)/sum_store \
 	    $(STORE_SOURCES) > $(BUILD)/sum_store_build.log 2>&1 || (cat $(BUILD)/sum_store_build.log; false)

@@ -254,6 +254,62 @@ module front_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // First-cycle clear
+  // ---------------------------------------------------------------------------
+
+  // The reset's minimum length counts no pipeline flush, so every valid bit
+  // must read 0 after the first edge of core_reset.
+  localparam int VALID_BITS = 28;
+
+  logic [VALID_BITS-1:0] datapath_valid;
+  logic [VALID_BITS-1:0] valid_before = '0;
+  int                    reset_edges = 0;
+  int                    clear_checks = 0;
+  int                    busy_clears = 0;
+
+  assign datapath_valid = {
+    u_front.u_ingest.buffer_full,
+    u_front.u_ingest.emitting,
+    u_front.u_ingest.stage_a_valid,
+    u_front.sample_valid,
+    u_front.u_row_dft.multiply_valid,
+    u_front.u_row_dft.product_valid,
+    u_front.u_row_dft.term_valid,
+    u_front.u_row_dft.even_valid,
+    u_front.u_row_dft.partial_valid,
+    u_front.u_row_dft.quotient_valid,
+    u_front.u_row_dft.turn_valid,
+    u_front.row_valid,
+    u_front.u_transpose.read_delay,
+    u_front.u_transpose.read_active,
+    u_front.u_transpose.read_pending,
+    u_front.column_valid,
+    u_front.u_col_dft.multiply_valid,
+    u_front.u_col_dft.product_valid,
+    u_front.u_col_dft.rotate_valid,
+    u_front.u_col_dft.term_valid,
+    u_front.u_col_dft.output_active,
+    u_front.u_col_dft.select_valid,
+    lane_bin_valid
+  };
+
+  always_ff @(posedge clock) begin
+    reset_edges <= core_reset ? reset_edges + 1 : 0;
+    if (reset_edges == 0) begin
+      valid_before <= datapath_valid;
+    end
+    if (reset_edges == 1) begin
+      clear_checks <= clear_checks + 1;
+      if (reset_done && valid_before != '0) begin
+        busy_clears <= busy_clears + 1;
+      end
+      if (datapath_valid != '0) begin
+        report($sformatf("valid bits %b still set after the first reset edge", datapath_valid));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // End of test
   // ---------------------------------------------------------------------------
 
@@ -275,6 +331,12 @@ module front_tb;
     end
     if (full_rate != 0 && spacing_checks != expected_tiles - 1) begin
       report($sformatf("%0d tile spacings checked, expected %0d", spacing_checks, expected_tiles - 1));
+    end
+    if (clear_checks != (reset_beat >= 0 ? 2 : 1)) begin
+      report($sformatf("%0d first-cycle clears checked", clear_checks));
+    end
+    if (reset_beat >= 0 && busy_clears != 1) begin
+      report("the mid-traffic reset found no valid bit set");
     end
     if (errors != 0) begin
       $fatal(1, "FAIL %s: %0d errors", vectors, errors);

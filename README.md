@@ -80,9 +80,9 @@ Open or thin:
 - Hold is met with +6.7 ps at FF, and the latest clock sink at SS is
   9.3 ps inside the insertion limit.
 - Four mutants survive the top bench (7, 17, 22 and 109). None changes a
-  port in any bench run; the FIFO and sequencer unit tests catch 7 and
-  17 (`runs/mutant_survivors.rst`).
-- The unit tests under `tests/unit` are not part of CI.
+  port in any bench run; the FIFO, sequencer and front-end unit tests,
+  which run in CI, catch 7, 17 and 109, and 22 breaks no stated rule
+  (`runs/mutant_survivors.rst`).
 - The Liberty models err optimistic on hold at the outputs
   (`runs/model_check.rst`).
 
@@ -135,8 +135,9 @@ fetched.
 
 | Command | What it does |
 |---|---|
-| `make -j 3 ci` | the test command: model tests, case check, bench with coverage and mutants, flow through placement, `signoff run --early`, floorplan check |
+| `make -j 3 ci` | the test command: model tests, case check, unit tests, bench with coverage and mutants, flow through placement, `signoff run --early`, floorplan check |
 | `make model-test` | unit tests of the reference model |
+| `make unit` | unit tests of the FIFO, sequencer and drain, front end, Wiener lane and sum store |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make flow-final` | synthesis to the final database, netlist and GDS under `build/flow/` |
 | `make slvt-share`, `make grid-share` | the SLVT share and grid track share checks on the placed design |
@@ -146,9 +147,6 @@ fetched.
 | `make model-check` | the Liberty models against the routed netlist with SPEF (record `runs/model_check.rst`) |
 | `make flow-platform` | the seven-layer platform derived from the installed ASAP7 platform |
 
-Unit tests of the blocks run with `make -C tests/unit all`,
-`tests/unit/front_run.sh`, `tests/unit/sequencer_run.sh` and
-`python3 tests/unit/fifo_run.py`; they are not part of CI.
 
 ## Documents
 

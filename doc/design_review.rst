@@ -203,7 +203,7 @@ given. The findings are listed below.
        still read over 0.32 ns once extracted (9 in the third full run)
        are repaired by the routed ECO with a 10% slew margin.
      - sum-store placement record, sign-off slack and electrical checks
-       (fourth full run)
+       (fourth and fifth full runs)
    * - C3
      - The tree builder moves the root gate from the port to the middle of
        the datapath sinks and starts the always-on branch from the middle of
@@ -223,7 +223,7 @@ given. The findings are listed below.
        its branch. The final database meets insertion (340.7 ps), skew
        (67.8 ps), port skew (34.6 ps) and clock-pin slew (51.3 ps).
      - clock tree figures at every corner, sign-off clocks check (fourth
-       full run)
+       and fifth full runs)
 
 2 Coverage
 ==========
@@ -236,12 +236,12 @@ The status of the covering tests is listed below.
    model unit tests                              written, pass
    bench runs (workload to resets_both)          written, pass on the RTL
    transposer, sum-store and lane assertions     written, silent on every bench run
-   FIFO unit test                                written, passes 100 seeds
-   bench on the netlist (gatesim)                pass, fourth full run
+   FIFO unit test                                written, passes 100 seeds, in CI
+   bench on the netlist (gatesim)                pass, fifth full run
    four-state reset simulation                   written, passes on the RTL
    CI floorplan check, signoff run --early       written, pass on the placed design
-   sign-off IR check with edge sources           pass, fourth full run (2.51%)
-   grid share script, grid datasheet             pass, fourth full run (33.8% on M7)
-   routed timing of the sum-store read           setup and slew met, fourth full run
+   sign-off IR check with edge sources           pass, fifth full run (2.51%)
+   grid share script, grid datasheet             pass, fifth full run (33.8% on M7)
+   routed timing of the sum-store read           setup and slew met, fifth full run
 
 A row stays open until every test named in it passes.

@@ -22,7 +22,8 @@ Port behaviour and packet formats are given in the Stresa-MFNR interface
 specification, and the design in the Stresa-MFNR burst merge specification.
 This datasheet gives what the chip must connect and time. Its figures were
 read from the views that ``make handoff`` built from the final database of
-the fourth full run, the release run, unless a figure names another run.
+the fifth full run, the release run, unless a figure names another run. That
+database equals the fourth full run's byte for byte.
 
 2 Ports
 =======
@@ -75,10 +76,16 @@ clocks are listed below.
 The insertion delay from each clock port to the block's registers is part
 of the Liberty models (min_clock_tree_path and max_clock_tree_path on the
 clock pins). The values in the func models of the release run are listed
-below, rise edge, in ps. They are the model writer's own trace of the tree,
-written from constraints without a driving cell on the clock ports, and
-read lower than the block's own clock tree figures (272.9 to 340.7 ps at
-SS from the core_clk port). The difference has not been traced.
+below, rise edge, in ps. They are the model writer's own trace of the tree
+at nominal delay, from constraints without a driving cell on the clock
+ports, and read lower than the block's own clock tree figures (272.9 to
+340.7 ps at SS from the core_clk port). The block's figures carry the SDC's
+BUFx2_ASAP7_75t_L driving cell on the clock port and the 5% late derate.
+With the release run's netlist and SPEF at SS, the latest core_clk sink
+read 340.7 ps with the func SDC and 288.0 ps with the driving cell taken
+out, which is the model's 274.3 ps times 1.05. The driving cell thus
+accounts for about 53 ps and the derate for the rest. The chip adds its own
+clock driver and derates to the model's values.
 
 .. code-block:: text
 

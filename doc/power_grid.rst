@@ -110,14 +110,16 @@ carry no internal power. The figures below name the run that gave them.
    as built                    evaluation on the second run's 10_cts.odb         2.42% (16.9 mV)   2.57% (18.0 mV)
    as built                    third full run, sign-off ir, routed               2.40% (16.8 mV)   2.58% (18.1 mV)
    as built                    fourth full run, sign-off ir, routed              2.37% (16.6 mV)   2.51% (17.6 mV)
+   as built                    fifth full run, sign-off ir, routed               2.37% (16.6 mV)   2.51% (17.6 mV)
 
 The evaluation figures are estimates from a repeat of the check's steps,
 not sign-off figures. On the placed database with its clock tree the
 instances carry 98% of the routed block's power. On the routed database
 every instance carries the check's power, but the grid was built again over
 the old signal routing. With the old grid the same steps give exactly the
-check's 3.07% and 3.17% there. The sign-off ir check of the fourth full
-run, the release run, read 2.37% on VDD and 2.51% on VSS on this grid. The
-worst points lie in the logic under the macro band, near (92, 51 to 59) um
-in that run and (92 to 106, 58 to 66) um in the third, which is fed mainly
+check's 3.07% and 3.17% there. The sign-off ir check of the fifth full
+run, the release run, read 2.37% on VDD and 2.51% on VSS on this grid, as
+in the fourth, whose final database it equals. The worst points lie in the
+logic under the macro band, near (92, 51 to 59) um in those runs and (92 to
+106, 58 to 66) um in the third, which is fed mainly
 over M7 from the south edge and over M6 from the west edge.

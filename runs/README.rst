@@ -39,11 +39,13 @@ the rules that stock blocks keep clean.
    full run 4, global route     global route      +16.2       -            +0.2  0         -    -           fourth_full_run.rst
    full run 4, first ECO        sign-off          +76.9       0            +6.3  0         0    13,829 um2  fourth_full_run.rst
    full run 4, port clock ECO   sign-off (PASS)   +79.3       0            +6.7  0         0    13,829 um2  fourth_full_run.rst
+   full run 5, clean checkout   sign-off (PASS)   +79.3       0            +6.7  0         0    13,829 um2  fifth_full_run.rst
 
 The platform derivation and the outline are recorded in
 platform_seven_layers.rst and synthesis_outline.rst. The placed layout
 picture is placed_layout.png, of the third full run, and the routed one
-routed_layout.png, of the fourth full run's final database, both drawn by ``make layout-picture`` (``PICTURE_ODB`` and
+routed_layout.png, of the fifth full run's final database (equal to the
+fourth's), both drawn by ``make layout-picture`` (``PICTURE_ODB`` and
 ``PICTURE_PNG`` select the database and the file), with cells coloured by
 unit and the macros in dark grey. Clock tree experiments after full run 1
 are in clock_tree_balance.rst. The rtl check's register mismatches of both

@@ -12,11 +12,12 @@ Model check of the Liberty views
 
 The func models of the release run (``stresa_mfnr_func_SS.lib`` and
 ``stresa_mfnr_func_FF.lib``, written by ``make handoff`` from the final
-database of the fourth full run) were timed against the routed netlist of
+database of the fifth full run) were timed against the routed netlist of
 the same database with its SPEF, at SS and FF. The run was ``make
-model-check`` on the views of that build, once. The shift models and TT were
-not checked. The same check on the second run's views is summarised in
-section 3.
+model-check`` on the views of that build. The fourth full run's views,
+from a final database equal to the fifth's byte for byte, gave the same
+table. The shift models and TT were not checked. The same check on the
+second run's views is summarised in section 3.
 
 Both views sit as ``u_block`` in one wrapper, with the same context: clocks
 ideal at the ports and propagated inside, the specification's uncertainties,

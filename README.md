@@ -10,21 +10,19 @@ seven-layer ASAP7 stack (M1 to M7).
 
 ![Routed layout](runs/routed_layout.png)
 
-The picture is the routed database of the fourth full run, with cells
+The picture is the routed database of the fifth full run, with cells
 coloured by unit, the SRAM macros in dark grey and the M6 and M7 straps in
 pale colours below the cells. `make layout-picture` draws it
 (`scripts/unit_boxes.py`, then `scripts/unit_picture.py`).
 
-**Status: SIGNOFF PASS.** The fourth full run of `make signoff` (record
-`runs/fourth_full_run.rst`) gave SIGNOFF PASS with 27 checks passed and
-none failed, and every own check passed with its failing case. Its routed
-database was built in a clean clone of commit 4874a6e, and its ECO, final
-stage and sign-off were run again in that clone at commit 1a3df0a, whose
-only flow change is the ECO script. A single clean-checkout run at 1a3df0a
-has not been made. A fresh clone of the head repeated the flow through
-global routing with the same databases in instances, placement and nets
-(record, section 6); detailed routing and the ECO were not repeated. The figures below come from that run unless the row
-says otherwise.
+**Status: SIGNOFF PASS.** The fifth full run (record
+`runs/fifth_full_run.rst`) was one `make signoff` in a clean clone of
+commit 640c369 with an empty build folder, from synthesis to GDS, the
+sign-off and the own checks. It gave SIGNOFF PASS with 27 checks passed and
+none failed, and every own check passed with its failing case. Its
+databases from the floorplan to the final database equal the fourth full
+run's byte for byte, so the two runs give the same figures. The figures
+below come from the fifth run unless the row says otherwise.
 
 ## RTL freeze
 
@@ -35,26 +33,26 @@ a report, a review or a failing test, named in its commit.
 
 ## Targets
 
-Each target is listed below with the fourth full run's figure.
+Each target is listed below with the fifth full run's figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput (bench_tile_cycles) | at most 128 | 128.00 | fourth full run, `bench` |
-| Setup, func and shift, every corner, routed | no negative slack | +79.3 ps at SS (func) | fourth full run, `slack` |
-| Hold, func and shift, every corner, routed | no negative slack | +6.7 ps at FF, +16.6 ps at SS | fourth full run, `slack` |
-| Clock insertion delay, every corner | at most 350 ps | 272.9 to 340.7 ps SS, 205.3 to 260.4 ps TT, 166.7 to 217.9 ps FF | fourth full run, `make clock-tree-figures` |
-| Clock skew, every corner | at most 80 ps | 67.8 ps SS, 55.1 ps TT, 51.2 ps FF | fourth full run, `make clock-tree-figures` |
-| Port-register skew, func | at most 45 ps (core_clk), 62.5 ps (fab_clk) | 34.6 ps core_clk, 7.8 ps fab_clk, at SS | fourth full run, `clocks` |
-| Clock-pin slew at TT | at most 60 ps | 51.3 ps | fourth full run, `clocks` |
-| Slew at SS | at most 0.32 ns | worst 0.301 ns, none over | fourth full run, `electrical` |
-| SLVT share of logic instances | at most 25% | 22.17% | fourth full run, `make slvt-share` |
-| Idle cell power against full load | at most 15% | 4.7% | fourth full run, `make idle-power` |
-| Grid share of M6 and M7 tracks | at most 35% each | 29.7% (M6), 33.8% (M7) | fourth full run, `make grid-share` |
-| Static IR drop per rail | at most 3% | 2.37% VDD, 2.51% VSS (17.6 mV) | fourth full run, `ir` |
-| No M8, M9, V7 or V8 shapes in the GDS | none | none | fourth full run, `make gds-layers` |
-| Utilisation | 52% | 52.1% | fourth full run, `placement` |
-| Die area (frozen outline) | 50,390 to 50,400 um2 | 50,395.1 um2 | fourth full run, `goals` |
-| Standard cells | about 100,000 planned (specification, section 3.7), 150,000 allowed | 95,542 after synthesis, 98,220 placed | fourth full run, `size` and `placement` |
+| Throughput (bench_tile_cycles) | at most 128 | 128.00 | fifth full run, `bench` |
+| Setup, func and shift, every corner, routed | no negative slack | +79.3 ps at SS (func) | fifth full run, `slack` |
+| Hold, func and shift, every corner, routed | no negative slack | +6.7 ps at FF, +16.6 ps at SS | fifth full run, `slack` |
+| Clock insertion delay, every corner | at most 350 ps | 272.9 to 340.7 ps SS, 205.3 to 260.4 ps TT, 166.7 to 217.9 ps FF | fifth full run, `make clock-tree-figures` |
+| Clock skew, every corner | at most 80 ps | 67.8 ps SS, 55.1 ps TT, 51.2 ps FF | fifth full run, `make clock-tree-figures` |
+| Port-register skew, func | at most 45 ps (core_clk), 62.5 ps (fab_clk) | 34.6 ps core_clk, 7.8 ps fab_clk, at SS | fifth full run, `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 51.3 ps | fifth full run, `clocks` |
+| Slew at SS | at most 0.32 ns | worst 0.301 ns, none over | fifth full run, `electrical` |
+| SLVT share of logic instances | at most 25% | 22.17% | fifth full run, `make slvt-share` |
+| Idle cell power against full load | at most 15% | 4.7% | fifth full run, `make idle-power` |
+| Grid share of M6 and M7 tracks | at most 35% each | 29.7% (M6), 33.8% (M7) | fifth full run, `make grid-share` |
+| Static IR drop per rail | at most 3% | 2.37% VDD, 2.51% VSS (17.6 mV) | fifth full run, `ir` |
+| No M8, M9, V7 or V8 shapes in the GDS | none | none | fifth full run, `make gds-layers` |
+| Utilisation | 52% | 52.1% | fifth full run, `placement` |
+| Die area (frozen outline) | 50,390 to 50,400 um2 | 50,395.1 um2 | fifth full run, `goals` |
+| Standard cells | about 100,000 planned (specification, section 3.7), 150,000 allowed | 95,542 after synthesis, 98,220 placed | fifth full run, `size` and `placement` |
 
 ## Closed and open
 
@@ -63,7 +61,7 @@ the RTL (frozen), the self-checking testbench (ten runs, bit-exact against
 the model), coverage (99.4% of lines, 98.8% of branches) and mutants at
 their bars, the seven-layer platform derivation, constraints for the func
 and shift modes, the flow from synthesis to GDS with its routed ECO, and
-the sign-off. In the fourth full run the sign-off passed size, structure,
+the sign-off. In the fifth full run the sign-off passed size, structure,
 design, bench, coverage, crossings, equivalence, the RTL comparison,
 gate-level simulation, placement, macros, grid, power, IR drop, routing,
 DRC, LVS, parasitics, corners, slack, electrical, clocks, constraints,
@@ -71,12 +69,18 @@ exceptions, SDC, mutants and goals, and recorded `runs/signoff.csv`. The
 own checks passed the four-state reset simulation, the scan shift
 simulation through all 16 chains, the SLVT share, idle power, the grid
 share, the clock tree figures at every corner and the M8 and M9 check,
-each with its failing case. CI passed in 1,024 s (17.1 minutes) at the
-landing of commit a3093e3, inside its 20-minute aim.
+each with its failing case. CI (`.ci/run`, which calls `make -j 3 ci`)
+passed in a clean clone of commit 640c369 with an empty build folder and
+an empty HOME.
 
 Open or thin:
 
-- The run is not one clean checkout at the release commit (see Status).
+- CI time. `.ci/run` took 1,334 s (22.2 minutes) in that clean clone of
+  640c369, over its 20-minute aim. Global placement took 12.4 of those
+  minutes, and 12 again when run alone on the idle machine, against 8.2
+  minutes for the same stage with the same result in the fifth full run
+  earlier the same day. CI passed in 939 s at the landing of 046945a,
+  before the unit tests (91 s alone) joined it.
 - Hold is met with +6.7 ps at FF, and the latest clock sink at SS is
   9.3 ps inside the insertion limit.
 - Four mutants survive the top bench (7, 17, 22 and 109). None changes a
@@ -110,19 +114,15 @@ so hold at the block's ports is timed flat at the chip level.
 
 ## Release
 
-Release 1.0 is the design at commit 1a3df0a, signed off by the fourth full
-run (`runs/fourth_full_run.rst`). In the clone of that run,
-`signoff run signoff/stresa_mfnr.toml --release` gave SIGNOFF PASS with 28
-checks passed, `runs/signoff.csv` compared included, and `make handoff`
-built every view in the table above from its final database, with the GDS
-layer check and the SDC read-back check passing. The lock check is not
-applicable in that clone and passes in the project's own checkout
-(`signoff lock`). Later commits change only documents and records.
-
-Two limits on that claim are stated plainly. The routed database before
-the ECO came from a clean checkout of 4874a6e, not of 1a3df0a, whose flow
-differs from it only in the ECO script. No single clean-checkout
-`make signoff` at 1a3df0a has been run.
+Release 1.0 is the design at commit 640c369, signed off by the fifth full
+run (`runs/fifth_full_run.rst`), one clean-checkout `make signoff` at that
+commit. In the clone of that run, `signoff run signoff/stresa_mfnr.toml
+--release` then gave SIGNOFF PASS with 28 checks passed, `runs/signoff.csv`
+compared included, and `make handoff` built every view in the table above
+from its final database, with the GDS layer check and the SDC read-back
+check passing. The lock check is not applicable in that clone and passes
+in the project's own checkout (`signoff lock`). Later commits change only
+documents and records.
 
 ## Tools
 

@@ -236,7 +236,7 @@ The status of the covering tests is listed below.
    model unit tests                              written, pass
    bench runs (workload to resets_both)          written, pass on the RTL
    transposer, sum-store and lane assertions     written, silent on every bench run
-   FIFO unit test                                written, passes 100 seeds, in CI
+   FIFO unit test                                written, passed 100 seeds, 8 in CI
    bench on the netlist (gatesim)                pass, fifth full run
    four-state reset simulation                   written, passes on the RTL
    CI floorplan check, signoff run --early       written, pass on the placed design

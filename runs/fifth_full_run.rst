@@ -95,9 +95,9 @@ figures with ``runs/signoff.csv``. It took 37 minutes.
 
 ``make handoff`` built the views from the same final database in 13
 minutes, while the release run went on. Its checks printed the lines
-below, the last being the planted failing case. Every view but the SPEF
-files equals the fourth run's view byte for byte, and the SPEF files differ
-only in their date line.
+below, the last being the planted failing case. Every view but the GDS
+and SPEF files equals the fourth run's view byte for byte, and those differ
+only in their date fields.
 
 .. code-block:: text
 
@@ -114,7 +114,8 @@ equal to the committed routed_layout.png byte for byte.
 =============
 
 - The unit tests that this commit adds to CI are not part of ``make
-  signoff``. They ran and passed on their own at this commit.
+  signoff``. They passed in ``.ci/run`` in a clean clone of this commit,
+  which took 1,334 s in all, over the 20-minute aim (README, open items).
 - Hold stays thin at +6.7 ps (FF), and the latest sink at SS is 9.3 ps
   inside the 350 ps insertion limit.
 - The ECO's port-register search still traces one cell from each port

@@ -52,7 +52,14 @@ early: $(FLOW_PLACED_ODB)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_PLACED_ODB) \
 	    --out build/signoff/ci_early
 
-ci: model-test cases-check unit bench flow-ci early floorplan-check floorplan-check-fault
+# CI runs the flow with four threads. Global placement spends most of its
+# time in one thread and writes the same database at 1, 2, 4 and 12
+# threads, and four leave cores for the bench and the unit tests. The flow
+# is named first, so synthesis starts at once.
+CI_THREADS ?= 4
+
+ci: export NUM_CORES = $(CI_THREADS)
+ci: flow-ci early floorplan-check floorplan-check-fault bench unit model-test cases-check
 
 # --------------------------------------------------------------------------
 # Full sign-off

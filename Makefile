@@ -48,8 +48,11 @@ bench: flow-platform
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/ci_bench
 
+# The early run ends CI, so its six one-thread timing sessions start together.
+EARLY_JOBS ?= 6
+
 early: $(FLOW_PLACED_ODB)
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_PLACED_ODB) \
+	signoff run $(CONFIG) -j $(EARLY_JOBS) --early $(FLOW_PLACED_ODB) \
 	    --out build/signoff/ci_early
 
 # CI runs the flow with four threads. Global placement spends most of its

@@ -169,10 +169,13 @@ flow-outline: $(FLOW_BUILD)/1_synth.v
 # CI takes the flow through global placement and scan stitching, and stops
 # on an unconstrained endpoint, a constraint that names nothing, an illegal
 # macro or an unconnected supply. OpenSTA only warns on a name that
-# matches nothing, so its not-found warnings are errors here.
+# matches nothing, so its not-found warnings are errors here. With an empty
+# NUM_CORES, OpenROAD reads the script's name as the thread count, runs
+# nothing and exits 0, so the verdict line must be in the log.
 flow-ci: $(FLOW_PLACED_ODB)
 	set -o pipefail; $(call flow_stage,ci_checks,ci_checks,$<,) | tee $(FLOW_BUILD)/ci_checks.log
 	! grep -E "WARNING STA-[0-9]+\] [a-z ]+ '[^']+' not found" $(FLOW_BUILD)/ci_checks.log
+	grep -q '^CI PASS: ' $(FLOW_BUILD)/ci_checks.log
 
 FLOW_CHECK = openroad -python -exit $(FLOW_ROOT)/scripts/check_floorplan.py
 

@@ -1,0 +1,199 @@
+.. ==========================================================================
+.. ci_time.rst
+.. Where the CI time goes, and the expected stage times
+.. ==========================================================================
+
+=======
+CI time
+=======
+
+1 CI run of 640c369
+===================
+
+``.ci/run`` took 1,334 s in a clean clone of 640c369 with an empty build
+folder and an empty HOME, against an aim of 20 minutes. Its log carries no
+times, so the timeline below is read from the modification times of the
+files that each target wrote in that clone's build folder. Global placement
+was run again alone in the same folder afterwards and rewrote its own
+database and log. Its time in CI is therefore the gap from scan swapping to
+the start of the early run, less the 21 s that scan stitching took in the
+second run.
+
+The targets ran as follows, in seconds from the start.
+
+.. code-block:: text
+
+   Target                        Start     End   Seconds
+   Platform                          0       5         5
+   Model test and case check         0      18        18
+   Unit tests                        0     232       232
+   Bench group                       6     320       315
+   Synthesis                        18     291       273
+   Floorplan, taps, grid, swap     291     457       166
+   Global placement                457    1204       747
+   Scan stitching                 1204    1225        21
+   Early run                      1225    1334       108
+
+The flow was the whole critical path. Synthesis began only at 18 s, after
+the model test and the case check, which came first in ``make ci``. The
+bench group and the unit tests ran beside synthesis and had ended 137 s
+before global placement began, so they did not slow the placement.
+Synthesis itself took 273 s against 182 s in the fifth full run, and its
+CPU time rose by the same share. Sharing the machine therefore slowed the
+work on each core rather than making synthesis wait for one.
+
+.. code-block:: text
+
+   CI run:          Elapsed time: 4:27.67[h:]min:sec. CPU time: user 268.78 sys 6.03 (102%).
+   Fifth full run:  Elapsed time: 3:01.87[h:]min:sec. CPU time: user 182.62 sys 4.52 (102%).
+
+2 Global placement
+==================
+
+Global placement was run on the fifth full run's ``5_scan_swap.odb`` at 1,
+2 and 4 threads, with each line of its log stamped with the time. An
+unrelated eight-thread job ran on the machine throughout, and the 1-thread
+and 2-thread runs ran side by side. A second 4-thread run had an empty HOME.
+Every run wrote a ``6_global_place.odb`` equal byte for byte to the fifth
+full run's, which was placed with 12 threads, so the placement does not
+depend on the thread count. The phases took the following seconds.
+
+.. code-block:: text
+
+   Phase                                1 thread   2 threads   4 threads   4, empty HOME
+   Read, select logic, set up                 23          22          20              19
+   Initial placement                          16          12           8               8
+   Nesterov to overflow 0.63                  17          17          15              14
+   Timing-driven 1, repair_design             53          48          36              35
+   Timing-driven 1, before buffer pass       120         116          93              99
+   Timing-driven 1, buffer pass              410         394         363             376
+   Nesterov with routability pass             11          11          12              13
+   Timing-driven 2, repair_design             38          36          32              39
+   Timing-driven 2, before buffer pass        18          13          10              10
+   Timing-driven 2, buffer pass               48          44          40              41
+   Nesterov to the end, write                  5           5           5               4
+   Total                                     759         718         634             658
+   User time                                 756         838         823             849
+   System time                                 4          87          68              70
+
+The buffer pass is the table headed Removed Buffers, Inserted Buffers and
+Pins Remaining, which walks all 90,149 driver pins. It and the timing
+update before it take 456 of the 634 s at four threads, and they run in one
+thread (about 140% CPU for the whole stage). The Nesterov iterations take
+well under 0.1 s each, and the routability pass, global route included,
+about 5 s.
+Four threads save 125 s over one. The runs with more than one thread spent
+68 to 87 s in the system, against 4 s with one, and the empty HOME changed
+nothing.
+
+The CI run's 747 s at 12 threads, and 723 s when the stage was run alone
+afterwards, are slower than every run here at four threads, while the fifth
+full run placed the same database in 492 s at 12 threads that morning. No
+run above four threads was made here, so the cause of that spread is not
+shown. What is shown is that the stage runs mostly in one thread, so more
+threads can only shorten its smaller part.
+
+3 Other stages
+==============
+
+The stages from floorplan to scan swapping ran on the fifth full run's
+``1_synth.v``, and scan stitching and the CI checks on its
+``6_global_place.odb``, at 1 and 4 threads beside the same eight-thread
+job. Every database and both scan tables equal the fifth full run's byte
+for byte. The times in seconds follow, with those of the fifth full run and
+of the CI run, both at 12 threads.
+
+.. code-block:: text
+
+   Stage            1 thread   4 threads   Fifth full run   CI run
+   Floorplan              23          20               16       18
+   Taps                   18          17               14       16
+   Grid                  101          88               82      108
+   Scan swap              28          21               23       24
+   Scan stitching         26          22               17       21
+   CI checks              29          28                -        -
+
+The early run on the fifth full run's ``7_scan_stitch.odb`` took 92 s at
+``-j 4``. Its six timing sessions take one thread each and ran in two
+waves of about 20 s, and the two audits then took 46 s.
+
+.. code-block:: text
+
+   PASS  constrained  19 of 19 items passed, 91 s
+   PASS  sdc          21 of 21 items passed, 91 s
+
+4 Changes
+=========
+
+``make ci`` now exports ``NUM_CORES`` = 4 (``CI_THREADS``) to every target
+that it builds, and ``flow/config.mk`` takes ``NUM_CORES`` from the
+environment when it is set and 12 otherwise, so ``make signoff`` runs as
+before. The flow is named first among the prerequisites of ``ci``, so
+synthesis starts once the platform is derived. The early run takes
+``-j 6`` (``EARLY_JOBS``), so its six timing sessions run in one wave. The
+targets of ``make ci`` are the same eight as before.
+
+``flow-ci`` now also requires the verdict line of its session. With an
+empty ``NUM_CORES`` on the command line, OpenROAD reads the script's name
+as the thread count, runs nothing and exits 0. That session passed the
+former rule and fails the new one.
+
+.. code-block:: text
+
+   [WARNING ORD-0032] Invalid thread number specification: .../flow/ci_checks.tcl.
+   stage rc=0
+   not-found line rc=0
+   verdict line rc=1
+
+``.ci/run`` stamps each line of the log with the seconds since its start,
+and prints the end time of every flow stage and the total.
+
+5 Expected CI time
+==================
+
+The expected times below take synthesis as in the CI run, with the bench
+and unit tests beside it, and the later stages from the 4-thread runs of
+sections 2 and 3. The early run at ``-j 6`` was not measured. Its time is
+the CI run's or the 4-thread run's less the second wave of timing sessions.
+
+.. code-block:: text
+
+   Stage                         CI run of 640c369   Expected
+   Platform                                      5          5
+   Wait for the first targets                   13          0
+   Synthesis                                   273        273
+   Floorplan, taps, grid, swap                 166        146
+   Global placement                            747    634-658
+   Scan stitching                               21         22
+   Early run                                   108      73-90
+   Total                                     1,334  1,153-1,194
+
+``.ci/run`` ends with one line for each stage. A clean-clone run is
+expected to record about the following seconds, with the early run's end
+as the total.
+
+.. code-block:: text
+
+   ci stage 1_synth.v            done at   278 s
+   ci stage 2_floorplan.odb      done at   298 s
+   ci stage 3_taps.odb           done at   315 s
+   ci stage 4_pdn.odb            done at   403 s
+   ci stage 5_scan_swap.odb      done at   424 s
+   ci stage 6_global_place.odb   done at  1058 s
+   ci stage 7_scan_stitch.odb    done at  1080 s
+   ci stage ci_checks.log        done at  1108 s
+   ci total                          1153 s
+
+A stage that ends well after its line here took longer than in these
+runs, and the time stamps of the log show which one.
+
+6 Not checked
+=============
+
+- A full ``.ci/run`` was not run on this change, so the expected total is
+  a sum of stage runs, and it stays under 20 minutes by a small margin.
+- No stage was run above four threads. Five to eight threads for CI may
+  gain a little on global placement, and were not tried.
+- The early run at ``-j 6`` and the synthesis time with the new order are
+  not measured.
+- The load on the machine during the CI run of 640c369 is not known.

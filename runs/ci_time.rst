@@ -96,6 +96,11 @@ threads can only shorten its smaller part.
 3 Other stages
 ==============
 
+Synthesis with ``NUM_CORES`` = 4 in the environment wrote a netlist equal
+to the fifth full run's but for the checkout's path in the source
+attributes, in 219 s beside the eight-thread job. Yosys reads no thread
+count.
+
 The stages from floorplan to scan swapping ran on the fifth full run's
 ``1_synth.v``, and scan stitching and the CI checks on its
 ``6_global_place.odb``, at 1 and 4 threads beside the same eight-thread

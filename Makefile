@@ -61,7 +61,7 @@ early: $(FLOW_PLACED_ODB)
 # is named first, so synthesis starts at once.
 CI_THREADS ?= 4
 
-ci: export NUM_CORES = $(CI_THREADS)
+ci: FLOW_THREADS = $(CI_THREADS)
 ci: flow-ci early floorplan-check floorplan-check-fault bench unit model-test cases-check
 
 # --------------------------------------------------------------------------

@@ -14,10 +14,7 @@ export DESIGN_NICKNAME = stresa_mfnr
 export PLATFORM        = asap7
 export PLATFORM_DIR    = $(PROJECT_ROOT)/build/platform/asap7_7m
 export WORK_HOME      ?= $(PROJECT_ROOT)/build/flow/orfs
-
-# make ci sets NUM_CORES to 4 in the environment. Every stage through scan
-# stitching writes the same database at 1, 4 and 12 threads.
-export NUM_CORES      ?= 12
+export NUM_CORES       = 12
 
 export VERILOG_FILES  ?= $(PROJECT_ROOT)/rtl/mfnr_pkg.sv \
                          $(filter-out %/mfnr_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))

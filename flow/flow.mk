@@ -27,8 +27,14 @@ FLOW_RTL        := $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 # on the command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# FLOW_THREADS, when set, goes on the command line and overrides the
+# config's NUM_CORES of 12. make ci sets it. Every stage through scan
+# stitching writes the same database at 1, 4 and 12 threads.
+FLOW_THREADS    ?=
+
 FLOW_ORFS        = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-                   DESIGN_CONFIG=$(FLOW_CONFIG) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+                   DESIGN_CONFIG=$(FLOW_CONFIG) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+                   $(if $(FLOW_THREADS),NUM_CORES=$(FLOW_THREADS))
 FLOW_ORFS_OUT    = $(FLOW_BUILD)/orfs/results/asap7/stresa_mfnr/base
 
 # ----------------------------------------------------------------------------

@@ -130,10 +130,11 @@ waves of about 20 s, and the two audits then took 46 s.
 4 Changes
 =========
 
-``make ci`` now exports ``NUM_CORES`` = 4 (``CI_THREADS``) to every target
-that it builds, and ``flow/config.mk`` takes ``NUM_CORES`` from the
-environment when it is set and 12 otherwise, so ``make signoff`` runs as
-before. The flow is named first among the prerequisites of ``ci``, so
+``make ci`` now sets ``FLOW_THREADS`` to 4 (``CI_THREADS``) for every
+target that it builds, and ``flow/flow.mk`` passes it to the flow's make as
+``NUM_CORES`` on the command line, which overrides the 12 of
+``flow/config.mk``. The config is unchanged, so ``make signoff`` runs as
+before, and a ``NUM_CORES`` in the shell's environment reaches neither. The flow is named first among the prerequisites of ``ci``, so
 synthesis starts once the platform is derived. The early run takes
 ``-j 6`` (``EARLY_JOBS``), so its six timing sessions run in one wave. The
 targets of ``make ci`` are the same eight as before.

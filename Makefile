@@ -109,6 +109,7 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/stresa_mfnr.gds $(HANDOFF_DIR)/stresa_mfnr.lef \
                  $(HANDOFF_DIR)/stresa_mfnr_pins.csv \
                  $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/stresa_mfnr_%.spef) \
                  $(HANDOFF_MODELS:%=$(HANDOFF_DIR)/stresa_mfnr_%.lib) \
+                 $(HANDOFF_MODELS:%=$(HANDOFF_DIR)/stresa_mfnr_%_early.lib) \
                  $(HANDOFF_DIR)/stresa_mfnr_func.sdc $(HANDOFF_DIR)/stresa_mfnr_shift.sdc
 
 .PHONY: handoff handoff-gds-layers handoff-sdc-check handoff-sdc-check-fault model-check
@@ -149,14 +150,40 @@ $(HANDOFF_DIR)/stresa_mfnr_%.sdc: constraints/stresa_mfnr_%.sdc $(HANDOFF_DIR)/s
 
 $(HANDOFF_DIR)/model/stresa_mfnr_%.sdc: $(HANDOFF_DIR)/stresa_mfnr_%.sdc
 	mkdir -p $(@D)
-	grep -v '^set_driving_cell ' $< > $@
+	grep -Ev '^(set_driving_cell|set_input_delay|set_output_delay) ' $< > $@
 
-# A mode and a corner to each session.
+$(HANDOFF_DIR)/model/context.v: $(HANDOFF_DIR)/stresa_mfnr.v scripts/model_check.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/model_check.py wrapper $< $@
+
+# A mode and a corner to each session. The writer gives the structure and
+# the load axes, the routed netlist gives every arc's figures, and each
+# model comes as a late library and an early one.
+HANDOFF_STA = HANDOFF_DIR=$(HANDOFF_DIR) sta -no_splash -threads 1 -exit
+
 define handoff_model
-$(HANDOFF_DIR)/stresa_mfnr_$(1)_$(2).lib: $(HANDOFF_DIR)/stresa_mfnr_$(2).spef $(HANDOFF_DIR)/model/stresa_mfnr_$(1).sdc \
-                 $(HANDOFF_LIBERTY) flow/handoff_common.tcl flow/handoff_model.tcl
+$(HANDOFF_DIR)/model/stresa_mfnr_$(1)_$(2)_writer.lib: $(HANDOFF_DIR)/stresa_mfnr_$(2).spef \
+                 $(HANDOFF_DIR)/model/stresa_mfnr_$(1).sdc $(HANDOFF_LIBERTY) flow/handoff_common.tcl flow/handoff_model.tcl
 	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) $$(HANDOFF_SESSION) flow/handoff_model.tcl \
 	    > $(HANDOFF_DIR)/logs/model_$(1)_$(2).log
+
+$(HANDOFF_DIR)/model/stresa_mfnr_$(1)_$(2)_drive.tsv: $(HANDOFF_DIR)/model/stresa_mfnr_$(1)_$(2)_writer.lib \
+                 $(HANDOFF_DIR)/model/context.v $(HANDOFF_DIR)/stresa_mfnr_$(1).sdc flow/handoff_common.tcl flow/handoff_drive.tcl
+	rm -f $$@
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) $$(HANDOFF_STA) flow/handoff_drive.tcl \
+	    > $(HANDOFF_DIR)/logs/drive_$(1)_$(2).log 2>&1 || { rm -f $$@; exit 1; }
+
+$(HANDOFF_DIR)/model/stresa_mfnr_$(1)_$(2)_measured.tsv: $(HANDOFF_DIR)/model/stresa_mfnr_$(1)_$(2)_drive.tsv \
+                 $(HANDOFF_DIR)/stresa_mfnr.v flow/handoff_measure.tcl
+	rm -f $$@
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) $$(HANDOFF_STA) flow/handoff_measure.tcl \
+	    > $(HANDOFF_DIR)/logs/measure_$(1)_$(2).log 2>&1 || { rm -f $$@; exit 1; }
+
+$(HANDOFF_DIR)/stresa_mfnr_$(1)_$(2).lib $(HANDOFF_DIR)/stresa_mfnr_$(1)_$(2)_early.lib &: \
+                 $(HANDOFF_DIR)/model/stresa_mfnr_$(1)_$(2)_measured.tsv scripts/handoff_liberty.py
+	$(PYTHON) scripts/handoff_liberty.py $(HANDOFF_DIR)/model/stresa_mfnr_$(1)_$(2)_writer.lib $$< \
+	    $(HANDOFF_DIR)/stresa_mfnr_$(1)_$(2)_early.lib $(HANDOFF_DIR)/stresa_mfnr_$(1)_$(2).lib \
+	    --name stresa_mfnr_$(1)_$(2)
 endef
 
 $(foreach corner,SS TT FF,$(eval $(call handoff_model,func,$(corner))))
@@ -198,19 +225,54 @@ handoff-sdc-check-fault: $(HANDOFF_DIR)/stresa_mfnr_func.sdc $(HANDOFF_DIR)/stre
 	    grep '^sdc check' $(HANDOFF_DIR)/fault/missing_port.log; test $$status -eq 1
 	grep -q "s_axis_tkeep" $(HANDOFF_DIR)/fault/missing_port.log
 
-# The Liberty models against the routed netlist in one small context, at
-# SS and FF. It is a record (runs/model_check.rst), not a CI test.
-model-check: $(HANDOFF_VIEWS)
-	mkdir -p $(HANDOFF_DIR)/model_check
-	$(PYTHON) scripts/model_check.py wrapper $(HANDOFF_DIR)/stresa_mfnr.v $(HANDOFF_DIR)/model_check/context.v
-	for corner in SS FF; do \
-	  for view in netlist model; do \
-	    HANDOFF_DIR=$(HANDOFF_DIR) MODEL_CORNER=$$corner MODEL_VIEW=$$view \
-	        sta -no_splash -exit scripts/model_check.tcl \
-	        > $(HANDOFF_DIR)/model_check/$${view}_$$corner.log 2>&1 || exit 1; \
-	  done; \
-	done
-	$(PYTHON) scripts/model_check.py table $(HANDOFF_DIR)/model_check | tee $(HANDOFF_DIR)/model_check/table.txt
+# Every model against the routed netlist, at each mode and corner, in three
+# sessions: the netlist under the block's own constraints, the netlist in
+# the chip's context, and the model in that context. The check fails on a
+# missing figure and on a group where the model is optimistic or far too
+# pessimistic. make -j 3 runs three sessions at once.
+MODEL_CHECK_DIR := $(HANDOFF_DIR)/model_check
+MODEL_CHECK      = HANDOFF_DIR=$(HANDOFF_DIR) sta -no_splash -threads 1 -exit scripts/model_check.tcl
+model_run        = MODEL_MODE=$(word 1,$(subst _, ,$(1))) MODEL_CORNER=$(word 2,$(subst _, ,$(1)))
+
+.PHONY: model-check-fault
+
+$(MODEL_CHECK_DIR)/netlist_%.log: $(HANDOFF_DIR)/stresa_mfnr.v $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/stresa_mfnr_%.spef) \
+                 $(HANDOFF_DIR)/stresa_mfnr_func.sdc $(HANDOFF_DIR)/stresa_mfnr_shift.sdc $(HANDOFF_LIBERTY) \
+                 flow/handoff_common.tcl scripts/model_check.tcl
+	mkdir -p $(@D)
+	$(call model_run,$*) MODEL_VIEW=netlist MODEL_WORK=$(@D) $(MODEL_CHECK) > $@.part 2>&1
+	mv $@.part $@
+
+$(MODEL_CHECK_DIR)/context_%.log: $(MODEL_CHECK_DIR)/netlist_%.log $(HANDOFF_DIR)/model/context.v
+	$(call model_run,$*) MODEL_VIEW=context MODEL_WORK=$(@D) $(MODEL_CHECK) > $@.part 2>&1
+	mv $@.part $@
+
+$(MODEL_CHECK_DIR)/model_%.log: $(MODEL_CHECK_DIR)/netlist_%.log $(HANDOFF_DIR)/model/context.v \
+                 $(HANDOFF_DIR)/stresa_mfnr_%.lib $(HANDOFF_DIR)/stresa_mfnr_%_early.lib
+	$(call model_run,$*) MODEL_VIEW=model MODEL_WORK=$(@D) $(MODEL_CHECK) > $@.part 2>&1
+	mv $@.part $@
+
+model-check: $(foreach view,netlist context model,$(HANDOFF_MODELS:%=$(MODEL_CHECK_DIR)/$(view)_%.log))
+	$(PYTHON) scripts/model_check.py table $(MODEL_CHECK_DIR) runs/model_check.txt
+
+# The func model at SS with the late clock-to-output arcs of s_axis_tready
+# made 40 ps faster must fail on tile_ready setup, and on nothing else.
+MODEL_FAULT_DIR := $(MODEL_CHECK_DIR)/fault
+
+model-check-fault: $(MODEL_CHECK_DIR)/netlist_func_SS.log $(MODEL_CHECK_DIR)/context_func_SS.log \
+                   $(HANDOFF_DIR)/stresa_mfnr_func_SS.lib $(HANDOFF_DIR)/stresa_mfnr_func_SS_early.lib
+	mkdir -p $(MODEL_FAULT_DIR)
+	$(PYTHON) tests/faults/fast_model_arc.py $(HANDOFF_DIR)/stresa_mfnr_func_SS.lib \
+	    $(MODEL_FAULT_DIR)/stresa_mfnr_func_SS.lib --pin s_axis_tready --faster 40
+	cp $(MODEL_CHECK_DIR)/netlist_func_SS.log $(MODEL_CHECK_DIR)/context_func_SS.log \
+	    $(MODEL_CHECK_DIR)/references_func_SS.tsv $(MODEL_FAULT_DIR)
+	$(call model_run,func_SS) MODEL_VIEW=model MODEL_WORK=$(MODEL_FAULT_DIR) \
+	    MODEL_LATE=$(MODEL_FAULT_DIR)/stresa_mfnr_func_SS.lib $(MODEL_CHECK) > $(MODEL_FAULT_DIR)/model_func_SS.log 2>&1
+	status=0; $(PYTHON) scripts/model_check.py table $(MODEL_FAULT_DIR) $(MODEL_FAULT_DIR)/table.txt \
+	    --runs func_SS > /dev/null || status=$$?; grep -E 'FAIL|^model check' $(MODEL_FAULT_DIR)/table.txt; \
+	    test $$status -eq 1
+	grep -Eq '^func +SS +tile_ready +setup .* FAIL optimistic$$' $(MODEL_FAULT_DIR)/table.txt
+	test $$(grep -c 'FAIL' $(MODEL_FAULT_DIR)/table.txt) -eq 2
 
 # --------------------------------------------------------------------------
 # The project's own checks of targets that the sign-off does not measure

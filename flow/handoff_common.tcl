@@ -41,3 +41,75 @@ proc read_block_spef {spef} {
   read_spef $spef
   sta::set_path_divider /
 }
+
+# ----------------------------------------------------------------------------
+# Port context
+# ----------------------------------------------------------------------------
+
+# The commands of a resolved SDC, continuation lines joined
+proc sdc_commands {sdc} {
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  return [split [string map [list "\\\n" " "] $text] \n]
+}
+
+# The clock and direction of every port that has a port delay
+proc port_clocks {commands} {
+  set found {}
+  foreach command $commands {
+    if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\w+)\}\].* \[get_ports \{([^\}]+)\}\]$} \
+           $command -> direction clock port]} {
+      dict set found $port [list $direction $clock]
+    }
+  }
+  return $found
+}
+
+# The block's constraints that a model also takes at the chip: clocks,
+# mode, drivers, loads, derates and the bounds that name ports alone. Port
+# delays are left out, since they name the block's own reference pins.
+proc context_commands {commands} {
+  set found {}
+  foreach command $commands {
+    if {[regexp {^(set_units|create_clock|set_clock_uncertainty|set_propagated_clock|set_case_analysis|set_driving_cell|set_load|set_timing_derate) } $command]} {
+      lappend found $command
+    } elseif {[regexp {^(set_max_delay|set_false_path) } $command] && ![regexp {get_(cells|pins|clocks)} $command]} {
+      lappend found $command
+    }
+  }
+  return $found
+}
+
+# Top pins by name
+proc top_pins {} {
+  set found {}
+  set pins [[sta::top_instance] pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    dict set found [sta::get_full_name $pin] $pin
+  }
+  $pins finish
+  return $found
+}
+
+# Earliest or latest arrival at a pin in ps, empty where none arrives
+proc pin_arrival {pin edge side} {
+  set times {}
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator $edge $side]
+    while {[$paths has_next]} {
+      lappend times [[$paths next] arrival]
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {[tcl::mathfunc::$side {*}$times] * 1e12}]
+}
+
+proc update_arrivals {} {
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+}

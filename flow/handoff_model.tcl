@@ -14,10 +14,10 @@ read_corner_libraries $corner
 read_db build/flow/final.odb
 read_block_spef $handoff/stresa_mfnr_$corner.spef
 
-# The model counts a port's driving cell into every arc, the clock port's
-# too, so the constraints are read without set_driving_cell and the arcs
-# start at the port.
+# The model writer counts a port's driving cell into every arc, the clock
+# port's too, so the constraints are read without set_driving_cell. The
+# writer sets the port delays aside, and they are left out as well.
 read_sdc $handoff/model/stresa_mfnr_$mode.sdc
 
 write_timing_model -library_name stresa_mfnr_${mode}_$corner -cell_name stresa_mfnr \
-  $handoff/stresa_mfnr_${mode}_$corner.lib
+  $handoff/model/stresa_mfnr_${mode}_${corner}_writer.lib

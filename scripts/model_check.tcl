@@ -1,119 +1,113 @@
 # ============================================================================
 # model_check.tcl
-# Block timed by its Liberty model or its routed netlist
+# Port timing of the block through one view
 # ============================================================================
 
 source flow/handoff_common.tcl
 
+set mode   $::env(MODEL_MODE)
 set corner $::env(MODEL_CORNER)
 set view   $::env(MODEL_VIEW)
-set work   $handoff/model_check
+set work   $::env(MODEL_WORK)
+set late   [expr {[info exists ::env(MODEL_LATE)] ? $::env(MODEL_LATE) : "$handoff/stresa_mfnr_${mode}_$corner.lib"}]
+set early  [expr {[info exists ::env(MODEL_EARLY)] ? $::env(MODEL_EARLY) : "$handoff/stresa_mfnr_${mode}_${corner}_early.lib"}]
 
 read_corner_libraries $corner
 
-# Both views sit as u_block in the same wrapper, so the context constraints
-# name the same ports in both.
+set commands [sdc_commands $handoff/stresa_mfnr_$mode.sdc]
+
+# ----------------------------------------------------------------------------
+# Netlist with the block's own constraints
+# ----------------------------------------------------------------------------
+
+# The netlist view is the sign-off's port timing: the routed netlist and
+# its SPEF under the resolved constraints as they stand, reference pins
+# included. It also writes the reference arrivals for the other views.
 if {$view eq "netlist"} {
   read_verilog $handoff/stresa_mfnr.v
-} else {
-  read_liberty $handoff/stresa_mfnr_func_$corner.lib
-}
-read_verilog $work/context.v
-link_design context
+  link_design stresa_mfnr
+  read_block_spef $handoff/stresa_mfnr_$corner.spef
+  read_sdc $handoff/stresa_mfnr_$mode.sdc
+  update_arrivals
 
-if {$view eq "netlist"} {
-  sta::set_path_divider /
-  read_spef -path u_block $handoff/stresa_mfnr_$corner.spef
-}
-
-# ----------------------------------------------------------------------------
-# Context
-# ----------------------------------------------------------------------------
-
-# The block's own constraints with their continuation lines joined
-set file [open $handoff/stresa_mfnr_func.sdc]
-set commands [split [string map [list "\\\n" " "] [read $file]] \n]
-close $file
-
-# The chip's tree is taken to deliver each clock to the port at time 0, and
-# the chip's own registers at the block's reference register. A budget that
-# counts from that register becomes a delay from the port's clock edge: an
-# input delay gains the reference's arrival and an output delay loses it,
-# late for setup launch and hold capture, early for the other two, as
-# OpenSTA takes a reference pin. The arrivals are measured in the netlist
-# view and given to the model view.
-proc clock_arrival {name} {
-  set vertex [lindex [[get_pins u_block/$name] vertices] 0]
-  set arrival {}
-  foreach side {min max} {
-    set times {}
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      lappend times [[$paths next] arrival]
+  # OpenSTA takes a reference pin's latest arrival for a -max port delay and
+  # its earliest for a -min one, at inputs and outputs alike, and credits no
+  # common path against it. The context view shows the same slack with
+  # these arrivals as plain delays.
+  set references {}
+  foreach command $commands {
+    if {[regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $command -> reference]} {
+      dict set references $reference 1
     }
-    $paths finish
-    set time [expr {$side eq "min" ? [tcl::mathfunc::min {*}$times] : [tcl::mathfunc::max {*}$times]}]
-    dict set arrival $side [sta::time_sta_ui $time]
   }
-  return $arrival
+  set file [open $work/references_${mode}_$corner.tsv w]
+  foreach reference [dict keys $references] {
+    foreach side {min max} {
+      set time [pin_arrival [get_pins $reference] rise $side]
+      if {$time eq ""} {
+        error "no $side clock arrival at $reference"
+      }
+      puts $file [join [list $reference $side [format %.4f $time]] \t]
+    }
+  }
+  close $file
 }
 
-set context {}
-set derates {}
-foreach command $commands {
-  if {[regexp {^(create_clock|set_clock_uncertainty|set_propagated_clock|set_case_analysis|set_driving_cell|set_load|set_units)} $command]} {
-    lappend context $command
-  } elseif {[string match set_timing_derate* $command]} {
-    lappend derates $command
-  } elseif {[regexp {^(set_max_delay|set_false_path)} $command] && ![regexp {get_(cells|pins|clocks)} $command]} {
-    lappend context $command
-  }
-}
-foreach command $context {
-  eval $command
-}
+# ----------------------------------------------------------------------------
+# Model or netlist in the chip's context
+# ----------------------------------------------------------------------------
 
-# The model carries the block's derates in its arcs, so only the netlist
-# view applies them.
-if {$view eq "netlist"} {
-  foreach command $derates {
+# The chip sees the block's ports only. Its clocks are ideal at the ports
+# and propagated, and each port delay that counts from a reference pin
+# becomes a delay from the port's clock, shifted by that pin's arrival.
+if {$view in {context model}} {
+  # The model sits as u_block in a wrapper with the block's own port names,
+  # and the netlist stays on top, so that its SPEF keeps the port nets.
+  if {$view eq "model"} {
+    read_liberty -max $late
+    read_liberty -min $early
+    read_verilog $handoff/model/context.v
+    link_design context
+  } else {
+    read_verilog $handoff/stresa_mfnr.v
+    link_design stresa_mfnr
+    read_block_spef $handoff/stresa_mfnr_$corner.spef
+  }
+
+  foreach command [context_commands $commands] {
     eval $command
   }
-  report_worst_slack -max
-  set arrivals {}
-  foreach command $commands {
-    if {[regexp -- {-clock \[get_clocks \{(\w+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $command -> clock pin]} {
-      if {![dict exists $arrivals $clock]} {
-        dict set arrivals $clock [clock_arrival $pin]
-      }
-    }
-  }
-  set file [open $work/arrivals_$corner.tcl w]
-  puts $file [list set arrivals $arrivals]
-  close $file
-} else {
-  source $work/arrivals_$corner.tcl
-}
-dict for {clock arrival} $arrivals {
-  puts "model check: $clock reference arrival [format %.1f [dict get $arrival min]] ps early,\
-        [format %.1f [dict get $arrival max]] ps late"
-}
 
-# A delay given without -min or -max stands for both.
-set edges {set_input_delay,-max max set_input_delay,-min min set_output_delay,-max min set_output_delay,-min max}
-foreach command $commands {
-  if {[regexp {^(set_input_delay|set_output_delay) ([-\d.]+) -clock \[get_clocks \{(\w+)\}\] (?:(-min|-max) )?(.*) -reference_pin \[get_pins \{[^\}]+\}\](.*)$} \
-         $command -> kind delay clock side before after]} {
+  # The models carry the block's derates in their arcs.
+  if {$view eq "model"} {
+    set_timing_derate -early 1.0 -cell_delay [get_cells u_block]
+    set_timing_derate -late  1.0 -cell_delay [get_cells u_block]
+  }
+
+  set arrivals {}
+  set file [open $work/references_${mode}_$corner.tsv]
+  foreach line [split [string trim [read $file]] \n] {
+    lassign [split $line \t] reference side time
+    dict set arrivals $reference $side $time
+  }
+  close $file
+
+  foreach command $commands {
+    if {![regexp {^(set_input_delay|set_output_delay) ([-\d.]+) (-clock \[get_clocks \{\w+\}\]) (?:(-min|-max) )?(.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} \
+            $command -> kind delay clock side options reference ports]} {
+      continue
+    }
     foreach each [expr {$side eq "" ? {-max -min} : $side}] {
-      set offset [dict get $arrivals $clock [dict get $edges $kind,$each]]
-      set shifted [expr {$kind eq "set_input_delay" ? $delay + $offset : $delay - $offset}]
-      eval $kind $shifted -clock [list [get_clocks $clock]] $each $before $after
+      set offset [dict get $arrivals $reference [string range $each 1 end]]
+      set plain [expr {$kind eq "set_input_delay" ? $delay + $offset : $delay - $offset}]
+      eval $kind $plain $clock $each $options $ports
     }
   }
+  update_arrivals
 }
 
 # ----------------------------------------------------------------------------
-# Slack by port group
+# Slack, capacitance and transition by port group
 # ----------------------------------------------------------------------------
 
 set groups {
@@ -126,16 +120,61 @@ set groups {
   reset         from {core_rst_n fab_rst_n}
 }
 
+proc report_figure {group name value} {
+  global view
+  set digits [expr {$name eq "capacitance" ? "%.4f" : "%.2f"}]
+  set text [expr {$value eq "" ? "none" : [format $digits $value]}]
+  puts "model check: $view $group $name $text"
+}
+
 foreach {group side names} $groups {
+  set ports [get_ports $names]
   foreach check {max min} {
     set worst ""
-    foreach end [find_timing_paths -$side [get_ports $names] -path_delay $check -group_path_count 1] {
-      set slack [get_property $end slack]
+    foreach end [find_timing_paths -$side $ports -path_delay $check -group_path_count 1] {
+      if {[$end is_unconstrained]} continue
+      set slack [expr {[$end slack] * 1e12}]
       if {$worst eq "" || $slack < $worst} {
         set worst $slack
       }
     }
-    set label [expr {$check eq "max" ? "setup" : "hold"}]
-    puts "model check: $view $corner $group $label [expr {$worst eq "" ? "none" : [format %.1f $worst]}]"
+    report_figure $group [expr {$check eq "max" ? "setup" : "hold"}] $worst
+  }
+
+  # The load that a chip driver sees at each input, and the transition that
+  # each output gives the chip at the context's load
+  if {$side eq "from"} {
+    set largest ""
+    foreach port $ports {
+      # Every port's net takes the port's name, in the netlist and in the
+      # wrapper alike.
+      sta::redirect_string_begin
+      report_net -digits 4 [get_full_name $port]
+      set text [sta::redirect_string_end]
+      if {![regexp {Total capacitance: ([\d.]+)(?:-([\d.]+))?} $text -> low high]} {
+        error "no capacitance for [get_name $port]"
+      }
+      set value [expr {$high eq "" ? $low : $high}]
+      if {$largest eq "" || $value > $largest} {
+        set largest $value
+      }
+    }
+    report_figure $group capacitance $largest
+  } else {
+    # The tied outputs reach the chip as constants, with no arc in the model.
+    set top [top_pins]
+    foreach extreme {min max} {
+      set worst ""
+      foreach port $ports {
+        foreach edge {rise fall} {
+          if {[pin_arrival [dict get $top [get_full_name $port]] $edge $extreme] eq ""} continue
+          set slew [get_property $port slew_${extreme}_$edge]
+          if {$worst eq "" || ($extreme eq "max" ? $slew > $worst : $slew < $worst)} {
+            set worst $slew
+          }
+        }
+      }
+      report_figure $group [expr {$extreme eq "max" ? "transition_late" : "transition_early"}] $worst
+    }
   }
 }

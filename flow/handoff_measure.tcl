@@ -1,0 +1,146 @@
+# ============================================================================
+# handoff_measure.tcl
+# Port arcs of the routed netlist for one model
+# ============================================================================
+
+source flow/handoff_common.tcl
+
+set mode   $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
+set work   $handoff/model
+
+read_corner_libraries $corner
+read_verilog $handoff/stresa_mfnr.v
+link_design stresa_mfnr
+read_block_spef $handoff/stresa_mfnr_$corner.spef
+
+# The writer's arcs are nominal, since it sets the derates aside, and each
+# output has one arc, from its latest path. The arcs are measured here with
+# the block's derates on both path sides, every port driven as the sign-off
+# drives it and given a delay of 0 from its own clock.
+read_sdc $work/stresa_mfnr_$mode.sdc
+set commands [sdc_commands $handoff/stresa_mfnr_$mode.sdc]
+foreach command $commands {
+  if {[string match "set_driving_cell *" $command]} {
+    eval $command
+  }
+}
+set clocks [port_clocks $commands]
+dict for {port entry} $clocks {
+  lassign $entry direction clock
+  set_${direction}_delay 0 -clock [get_clocks $clock] [get_ports $port]
+}
+update_arrivals
+
+# Every arc counts from the edge at the model's pin, so the drive delay that
+# the model's own context gives each pin is taken out.
+set drive {}
+set file [open $work/stresa_mfnr_${mode}_${corner}_drive.tsv]
+foreach line [split [string trim [read $file]] \n] {
+  lassign [split $line \t] port edge side time
+  dict set drive $port $edge $side $time
+}
+close $file
+
+proc drive {port edge side} {
+  global drive
+  if {![dict exists $drive $port $edge $side]} {
+    error "no $side $edge drive delay at $port"
+  }
+  return [dict get $drive $port $edge $side]
+}
+
+proc ps {seconds} {
+  expr {$seconds * 1e12}
+}
+
+set out [open $work/stresa_mfnr_${mode}_${corner}_measured.tsv w]
+
+# ----------------------------------------------------------------------------
+# Setup and hold at the inputs
+# ----------------------------------------------------------------------------
+
+# A path bounded by set_max_delay -ignore_clock_latency ends on its bound
+# and the register's setup time, with no clock latency, so the reset ports'
+# arcs carry the bound's own figure.
+dict for {port entry} $clocks {
+  lassign $entry direction clock
+  if {$direction ne "input"} continue
+  foreach edge {rise fall} {
+    foreach side {max min} {
+      set worst ""
+      foreach end [find_timing_paths -${edge}_from [get_ports $port] -path_delay $side \
+                     -group_path_count 1 -endpoint_path_count 1] {
+        if {[$end is_unconstrained]} continue
+        if {[$end is_output_delay]} {
+          error "$port reaches an output, which the model does not carry"
+        }
+        set data [expr {[ps [$end data_arrival_time]] - [drive $port $edge $side]}]
+        set margin [ps [$end margin]]
+        set capture [sta::get_name [$end target_clk]]
+        if {[$end is_path_delay]} {
+          set value [expr {$data + $margin}]
+        } else {
+          set late [expr {$side eq "max" ? "min" : "max"}]
+          set latency [expr {[ps [$end target_clk_delay]] - [drive $capture rise $late]}]
+          set value [expr {$side eq "max" ? $data - $latency + $margin : $latency - $data + $margin}]
+        }
+        if {$worst eq "" || $value > [lindex $worst 1]} {
+          set worst [list $capture $value]
+        }
+      }
+      if {$worst ne ""} {
+        set check [expr {$side eq "max" ? "setup" : "hold"}]
+        puts $out [join [list check $port $edge $check {*}[lrange $worst 0 0] [format %.4f [lindex $worst 1]]] \t]
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock to output
+# ----------------------------------------------------------------------------
+
+# The writer's load axis of each output, from its first table
+set axes {}
+set file [open $work/stresa_mfnr_${mode}_${corner}_writer.lib]
+set current ""
+foreach line [split [read $file] \n] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> current]} continue
+  if {$current ne "" && ![dict exists $axes $current] && [regexp {index_1\("([^"]+)"\)} $line -> values]} {
+    dict set axes $current [lmap value [split $values ,] {string trim $value}]
+  }
+}
+close $file
+
+set top [top_pins]
+set outputs [lsort [lmap {port entry} $clocks {
+  expr {[lindex $entry 0] eq "output" && [dict exists $axes $port] ? $port : [continue]}
+}]]
+
+# Each output is loaded with one point of its own axis at a time. OpenSTA
+# times a load that changes after the first update on the old reduced
+# parasitics, so the SPEF is read again at every point.
+set points [llength [dict get $axes [lindex $outputs 0]]]
+for {set point 0} {$point < $points} {incr point} {
+  foreach port $outputs {
+    set_load -pin_load [lindex [dict get $axes $port] $point] [get_ports $port]
+  }
+  read_block_spef $handoff/stresa_mfnr_$corner.spef
+  update_arrivals
+  foreach port $outputs {
+    set clock [lindex [dict get $clocks $port] 1]
+    foreach edge {rise fall} {
+      foreach side {min max} {
+        set time [pin_arrival [dict get $top $port] $edge $side]
+        if {$time eq ""} continue
+        set delay [expr {$time - [drive $clock rise $side]}]
+        set slew [get_property [get_ports $port] slew_${side}_$edge]
+        puts $out [join [list delay $port $edge $side $clock $point [lindex [dict get $axes $port] $point] \
+                           [format %.4f $delay] [format %.4f $slew]] \t]
+      }
+    }
+  }
+}
+
+close $out

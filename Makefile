@@ -243,7 +243,8 @@ $(MODEL_CHECK_DIR)/netlist_%.log: $(HANDOFF_DIR)/stresa_mfnr.v $(HANDOFF_CORNERS
 	$(call model_run,$*) MODEL_VIEW=netlist MODEL_WORK=$(@D) $(MODEL_CHECK) > $@.part 2>&1
 	mv $@.part $@
 
-$(MODEL_CHECK_DIR)/context_%.log: $(MODEL_CHECK_DIR)/netlist_%.log $(HANDOFF_DIR)/model/context.v
+$(MODEL_CHECK_DIR)/context_%.log: $(MODEL_CHECK_DIR)/netlist_%.log \
+                 $(HANDOFF_DIR)/model/stresa_mfnr_func.sdc $(HANDOFF_DIR)/model/stresa_mfnr_shift.sdc
 	$(call model_run,$*) MODEL_VIEW=context MODEL_WORK=$(@D) $(MODEL_CHECK) > $@.part 2>&1
 	mv $@.part $@
 

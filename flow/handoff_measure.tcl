@@ -55,12 +55,14 @@ proc ps {seconds} {
 }
 
 set out [open $work/stresa_mfnr_${mode}_${corner}_measured.tsv w]
+set through {}
 
 # ----------------------------------------------------------------------------
 # Setup and hold at the inputs
 # ----------------------------------------------------------------------------
 
-# A path bounded by set_max_delay -ignore_clock_latency ends on its bound
+# Each capture clock has its own arc, as in the writer's model. A path
+# bounded by set_max_delay -ignore_clock_latency ends on its bound
 # and the register's setup time, with no clock latency, so the reset ports'
 # arcs carry the bound's own figure.
 dict for {port entry} $clocks {
@@ -68,12 +70,13 @@ dict for {port entry} $clocks {
   if {$direction ne "input"} continue
   foreach edge {rise fall} {
     foreach side {max min} {
-      set worst ""
+      set worst {}
       foreach end [find_timing_paths -${edge}_from [get_ports $port] -path_delay $side \
                      -group_path_count 1 -endpoint_path_count 1] {
         if {[$end is_unconstrained]} continue
         if {[$end is_output_delay]} {
-          error "$port reaches an output, which the model does not carry"
+          dict set through $port [get_full_name [$end pin]] 1
+          continue
         }
         set data [expr {[ps [$end data_arrival_time]] - [drive $port $edge $side]}]
         set margin [ps [$end margin]]
@@ -85,13 +88,13 @@ dict for {port entry} $clocks {
           set latency [expr {[ps [$end target_clk_delay]] - [drive $capture rise $late]}]
           set value [expr {$side eq "max" ? $data - $latency + $margin : $latency - $data + $margin}]
         }
-        if {$worst eq "" || $value > [lindex $worst 1]} {
-          set worst [list $capture $value]
+        if {![dict exists $worst $capture] || $value > [dict get $worst $capture]} {
+          dict set worst $capture $value
         }
       }
-      if {$worst ne ""} {
-        set check [expr {$side eq "max" ? "setup" : "hold"}]
-        puts $out [join [list check $port $edge $check {*}[lrange $worst 0 0] [format %.4f [lindex $worst 1]]] \t]
+      set check [expr {$side eq "max" ? "setup" : "hold"}]
+      dict for {capture value} $worst {
+        puts $out [join [list check $port $edge $check $capture [format %.4f $value]] \t]
       }
     }
   }
@@ -101,19 +104,44 @@ dict for {port entry} $clocks {
 # Clock to output
 # ----------------------------------------------------------------------------
 
-# The writer's load axis of each output, from its first table
+# The writer's load axis of each output, from its first table, and its
+# arcs from inputs to outputs
 set axes {}
+set combinational {}
 set file [open $work/stresa_mfnr_${mode}_${corner}_writer.lib]
 set current ""
 foreach line [split [read $file] \n] {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> current]} continue
+  regexp {^\s*related_pin : "([^"]+)";} $line -> related
+  if {[regexp {^\s*timing_type : combinational;} $line]} {
+    dict set combinational $related $current 1
+  }
   if {$current ne "" && ![dict exists $axes $current] && [regexp {index_1\("([^"]+)"\)} $line -> values]} {
     dict set axes $current [lmap value [split $values ,] {string trim $value}]
   }
 }
 close $file
 
-set top [top_pins]
+dict for {input ends} $through {
+  foreach output [dict keys $ends] {
+    if {![dict exists $combinational $input $output]} {
+      error "$input reaches $output, and the written model has no arc for it"
+    }
+  }
+}
+
+# The outputs are measured with no input delay, so that only the paths from
+# the clock pins reach them. An input with an arc to an output takes its
+# delay back for the moment of that arc's own measurement. Each figure is
+# taken from the worst path to the port, since a vertex keeps the arrivals
+# of an input whose delay is gone.
+dict for {port entry} $clocks {
+  lassign $entry direction clock
+  if {$direction eq "input"} {
+    unset_input_delay -clock [get_clocks $clock] [get_ports $port]
+  }
+}
+
 set outputs [lsort [lmap {port entry} $clocks {
   expr {[lindex $entry 0] eq "output" && [dict exists $axes $port] ? $port : [continue]}
 }]]
@@ -132,14 +160,38 @@ for {set point 0} {$point < $points} {incr point} {
     set clock [lindex [dict get $clocks $port] 1]
     foreach edge {rise fall} {
       foreach side {min max} {
-        set time [pin_arrival [dict get $top $port] $edge $side]
-        if {$time eq ""} continue
+        set end [lindex [find_timing_paths -${edge}_to [get_ports $port] -path_delay $side] 0]
+        if {$end eq "" || [$end is_unconstrained]} continue
+        set time [ps [$end data_arrival_time]]
         set delay [expr {$time - [drive $clock rise $side]}]
         set slew [get_property [get_ports $port] slew_${side}_$edge]
         puts $out [join [list delay $port $edge $side $clock $point [lindex [dict get $axes $port] $point] \
                            [format %.4f $delay] [format %.4f $slew]] \t]
       }
     }
+  }
+
+  dict for {input ends} $combinational {
+    set_input_delay 0 -clock [get_clocks [lindex [dict get $clocks $input] 1]] [get_ports $input]
+    update_arrivals
+    foreach output [dict keys $ends] {
+      set load [lindex [dict get $axes $output] $point]
+      foreach from {rise fall} {
+        foreach to {rise fall} {
+          foreach side {min max} {
+            set end [lindex [find_timing_paths -${from}_from [get_ports $input] -${to}_to [get_ports $output] \
+                               -path_delay $side] 0]
+            if {$end eq "" || [$end is_unconstrained]} continue
+            set delay [expr {[ps [$end data_arrival_time]] - [drive $input $from $side]}]
+            set slew [get_property [get_ports $output] slew_${side}_$to]
+            puts $out [join [list through $output $to $side $input $from $point $load \
+                               [format %.4f $delay] [format %.4f $slew]] \t]
+          }
+        }
+      }
+    }
+    unset_input_delay -clock [get_clocks [lindex [dict get $clocks $input] 1]] [get_ports $input]
+    update_arrivals
   }
 }
 

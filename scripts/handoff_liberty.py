@@ -20,10 +20,14 @@ def read_measurements(path):
         fields = line.split("\t")
         if fields[0] == "check" and len(fields) == 6:
             _, port, edge, check, clock, value = fields
-            checks[(port, edge, check)] = (clock, float(value))
+            checks[(port, edge, check, clock)] = float(value)
         elif fields[0] == "delay" and len(fields) == 9:
             _, port, edge, side, clock, point, load, delay, slew = fields
             delays[(port, edge, side)][int(point)] = (clock, float(load), float(delay), float(slew))
+        elif fields[0] == "through" and len(fields) == 10:
+            _, port, edge, side, source, source_edge, point, load, delay, slew = fields
+            delays[(port, edge, side, source, source_edge)][int(point)] = (
+                source, float(load), float(delay), float(slew))
         else:
             sys.exit(f"{path}:{number}: unread line: {line}")
     return checks, delays
@@ -40,7 +44,7 @@ def build(writer, measured, early_out, late_out, name):
     outputs = {"early": [], "late": []}
 
     lines = Path(writer).read_text().splitlines()
-    pin = related = kind = table = direction = None
+    pin = related = kind = sense = table = direction = None
     index = None
     for line in lines:
         copies = {"early": line, "late": line}
@@ -56,9 +60,11 @@ def build(writer, measured, early_out, late_out, name):
             indent = re.match(r"^(\s*)", line).group(1)
             copies = {"early": indent + "capacitance : 0;", "late": indent + "capacitance : 0;"}
         elif re.match(r"^\s*timing\(\) \{", line):
-            related = kind = None
+            related = kind = sense = None
         elif re.match(r'^\s*related_pin : "(\w+)";', line):
             related = re.match(r'^\s*related_pin : "(\w+)";', line).group(1)
+        elif re.match(r"^\s*timing_sense : (\w+);", line):
+            sense = re.match(r"^\s*timing_sense : (\w+);", line).group(1)
         elif re.match(r"^\s*timing_type : (\w+);", line):
             kind = re.match(r"^\s*timing_type : (\w+);", line).group(1)
         elif re.match(r"^library \((\w+)\) \{", line):
@@ -75,7 +81,7 @@ def build(writer, measured, early_out, late_out, name):
             index = number_list(re.match(r'^\s*index_1\("([^"]+)"\);', line).group(1))
         elif table and re.match(r'^\s*values\("([^"]+)"\);', line):
             indent = re.match(r"^(\s*)", line).group(1)
-            for side, values in replace(pin, related, kind, table, index, checks, delays,
+            for side, values in replace(pin, related, kind, sense, table, index, checks, delays,
                                         used_checks, used_delays).items():
                 copies[side] = indent + 'values("' + ",".join(f"{value:.5f}" for value in values) + '");'
         elif table and re.match(r"^\s*\}", line):
@@ -93,17 +99,15 @@ def build(writer, measured, early_out, late_out, name):
     Path(late_out).write_text("\n".join(outputs["late"]) + "\n")
 
 
-def replace(pin, related, kind, table, index, checks, delays, used_checks, used_delays):
+def replace(pin, related, kind, sense, table, index, checks, delays, used_checks, used_delays):
     place = f"{pin} {kind} {table}"
     if kind in ("setup_rising", "hold_rising"):
         edge = "rise" if table == "rise_constraint" else "fall"
         check = kind.split("_")[0]
-        key = (pin, edge, check)
+        key = (pin, edge, check, related)
         if key not in checks:
-            sys.exit(f"no measured {check} check for {place}")
-        clock, value = checks[key]
-        if clock != related:
-            sys.exit(f"{place}: measured against {clock}, written against {related}")
+            sys.exit(f"no measured {check} check against {related} for {place}")
+        value = checks[key]
         used_checks.add(key)
         return {"early": [value], "late": [value]}
     if kind == "rising_edge":
@@ -122,6 +126,31 @@ def replace(pin, related, kind, table, index, checks, delays, used_checks, used_
             column = 2 if table.startswith("cell_") else 3
             found[library] = [points[point][column] for point in sorted(points)]
             used_delays.add(key)
+        return found
+    if kind == "combinational":
+        edge = "rise" if table in ("cell_rise", "rise_transition") else "fall"
+        opposite = "fall" if edge == "rise" else "rise"
+        sources = {"positive_unate": [edge], "negative_unate": [opposite]}.get(sense, [edge, opposite])
+        found = {}
+        for side, library in (("min", "early"), ("max", "late")):
+            tables = []
+            for source in sources:
+                key = (pin, edge, side, related, source)
+                points = delays.get(key)
+                if not points:
+                    continue
+                if sorted(points) != list(range(len(index))):
+                    sys.exit(f"incomplete {side} table from {source} of {related} for {place}")
+                loads = [points[point][1] for point in sorted(points)]
+                if any(abs(load - axis) > 1e-3 for load, axis in zip(loads, index)):
+                    sys.exit(f"{place}: measured at loads {loads}, written at {index}")
+                column = 2 if table.startswith("cell_") else 3
+                tables.append([points[point][column] for point in sorted(points)])
+                used_delays.add(key)
+            if not tables:
+                sys.exit(f"no measured {side} table from {related} for {place}")
+            pick = min if side == "min" else max
+            found[library] = [pick(values) for values in zip(*tables)]
         return found
     if kind in ("min_clock_tree_path", "max_clock_tree_path"):
         return {}

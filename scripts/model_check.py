@@ -116,7 +116,9 @@ def table(folder, out, runs):
                 state, difference = verdict(figure, group, values)
                 if state.startswith("FAIL"):
                     failures += 1
-                shown = [values[view] if values[view] in (None, MISSING) else f"{values[view]:.2f}" for view in VIEWS]
+                digits = 3 if figure == "capacitance" else 2
+                shown = [values[view] if values[view] in (None, MISSING) else f"{values[view]:.{digits}f}"
+                         for view in VIEWS]
                 shown = ["none" if value is None else value for value in shown]
                 lines.append(f"{mode:5} {corner:6} {group:14} {figure:16} {shown[0]:>9} {shown[1]:>9} "
                              f"{shown[2]:>9} {difference:>10}  {state}")

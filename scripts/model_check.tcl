@@ -61,21 +61,28 @@ if {$view eq "netlist"} {
 # and propagated, and each port delay that counts from a reference pin
 # becomes a delay from the port's clock, shifted by that pin's arrival.
 if {$view in {context model}} {
-  # The model sits as u_block in a wrapper with the block's own port names,
-  # and the netlist stays on top, so that its SPEF keeps the port nets.
+  # The model sits as u_block in a wrapper with the block's own port names.
+  # The netlist stays on top, so that its SPEF keeps the port nets, and it
+  # keeps every constraint but the port delays, its crossing exceptions
+  # too, which the model holds in its arcs.
   if {$view eq "model"} {
     read_liberty -max $late
     read_liberty -min $early
     read_verilog $handoff/model/context.v
     link_design context
+    foreach command [context_commands $commands] {
+      eval $command
+    }
   } else {
     read_verilog $handoff/stresa_mfnr.v
     link_design stresa_mfnr
     read_block_spef $handoff/stresa_mfnr_$corner.spef
-  }
-
-  foreach command [context_commands $commands] {
-    eval $command
+    read_sdc $handoff/model/stresa_mfnr_$mode.sdc
+    foreach command $commands {
+      if {[string match "set_driving_cell *" $command]} {
+        eval $command
+      }
+    }
   }
 
   # The models carry the block's derates in their arcs.
@@ -95,6 +102,9 @@ if {$view in {context model}} {
   foreach command $commands {
     if {![regexp {^(set_input_delay|set_output_delay) ([-\d.]+) (-clock \[get_clocks \{\w+\}\]) (?:(-min|-max) )?(.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} \
             $command -> kind delay clock side options reference ports]} {
+      if {[regexp {^set_(input|output)_delay } $command]} {
+        error "port delay without a reference pin: $command"
+      }
       continue
     }
     foreach each [expr {$side eq "" ? {-max -min} : $side}] {

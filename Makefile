@@ -257,7 +257,8 @@ model-check: $(foreach view,netlist context model,$(HANDOFF_MODELS:%=$(MODEL_CHE
 	$(PYTHON) scripts/model_check.py table $(MODEL_CHECK_DIR) runs/model_check.txt
 
 # The func model at SS with the late clock-to-output arcs of s_axis_tready
-# made 40 ps faster must fail on tile_ready setup, and on nothing else.
+# made 40 ps faster must fail on tile_ready setup, and on nothing else. A
+# run whose sessions are missing must fail too.
 MODEL_FAULT_DIR := $(MODEL_CHECK_DIR)/fault
 
 model-check-fault: $(MODEL_CHECK_DIR)/netlist_func_SS.log $(MODEL_CHECK_DIR)/context_func_SS.log \
@@ -274,6 +275,9 @@ model-check-fault: $(MODEL_CHECK_DIR)/netlist_func_SS.log $(MODEL_CHECK_DIR)/con
 	    test $$status -eq 1
 	grep -Eq '^func +SS +tile_ready +setup .* FAIL optimistic$$' $(MODEL_FAULT_DIR)/table.txt
 	test $$(grep -c 'FAIL' $(MODEL_FAULT_DIR)/table.txt) -eq 2
+	! $(PYTHON) scripts/model_check.py table $(MODEL_FAULT_DIR) $(MODEL_FAULT_DIR)/missing.txt \
+	    --runs func_SS func_TT > /dev/null
+	grep -q '^FAIL func_TT: no netlist log' $(MODEL_FAULT_DIR)/missing.txt
 
 # --------------------------------------------------------------------------
 # The project's own checks of targets that the sign-off does not measure

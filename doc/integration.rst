@@ -84,8 +84,10 @@ BUFx2_ASAP7_75t_L driving cell on the clock port and the 5% late derate.
 With the release run's netlist and SPEF at SS, the latest core_clk sink
 read 340.7 ps with the func SDC and 288.0 ps with the driving cell taken
 out, which is the model's 274.3 ps times 1.05. The driving cell thus
-accounts for about 53 ps and the derate for the rest. The chip adds its own
-clock driver and derates to the model's values.
+accounts for about 53 ps and the derate for the rest. These two arcs serve
+the chip's latency and skew reports only. OpenSTA adds neither to the
+model's check and clock-to-output arcs, which count from the clock pin and
+already hold the tree (section 10).
 
 .. code-block:: text
 
@@ -142,6 +144,11 @@ off with are a BUFx2_ASAP7_75t_L at every input and 4 fF at every output.
 
 In shift mode both clocks run at 10 ns, scan_en and test_mode are 1, and the
 resets are timed as data on their own clocks.
+
+The reset bounds are given to the chip as the block's SDC gives them, a
+``set_max_delay -ignore_clock_latency`` of one period to the block's reset
+pin and a ``set_false_path -hold`` from it. The models carry the block's part
+of each bound (section 10).
 
 6 Supply connection
 ===================
@@ -218,47 +225,162 @@ below.
    stresa_mfnr.v                     chip netlist and timing, without fill, tap and decap
    stresa_mfnr_physical.v            chip LVS, every cell with its supply pins
    stresa_mfnr_SS.spef, _TT, _FF     flat timing of the chip with the block's netlist
-   stresa_mfnr_func_SS.lib, _TT, _FF chip timing in func mode through the model
-   stresa_mfnr_shift_SS.lib, _FF     chip timing in shift mode through the model
+   stresa_mfnr_func_SS.lib, _TT, _FF chip timing in func mode, late arcs (read_liberty -max)
+   stresa_mfnr_func_SS_early.lib     chip timing in func mode, early arcs (read_liberty -min),
+     _TT_early, _FF_early            one for each late library
+   stresa_mfnr_shift_SS.lib, _FF     chip timing in shift mode, late arcs
+   stresa_mfnr_shift_SS_early.lib,   chip timing in shift mode, early arcs
+     _FF_early
    stresa_mfnr_func.sdc              block constraints in func mode, with the netlist and SPEF
    stresa_mfnr_shift.sdc             block constraints in shift mode, with the netlist and SPEF
    stresa_mfnr_pins.csv              placed signal pins, side, layer and position
 
 The SPEF files come from the sign-off's extraction, with the platform's
 extraction rules and the platform's via resistances. ASAP7 has one set of
-rules, so the three files are equal. Each Liberty model was written in a
-session of its own with one corner loaded, from the block's constraints
-without their driving cells, so no arc holds a port driver. The SDC files
+rules, so the three files are equal. The Liberty models are described in
+section 10. The SDC files
 are the block's constraints as resolved for the final tree. They start with
 ``set_units -time ps -capacitance fF``, name internal reference pins and need
 the netlist. ``make handoff-sdc-check`` reads each in a fresh OpenSTA session
 with the netlist and SPEF and fails on any warning, and ``make
 handoff-gds-layers`` fails on any shape on V7, M8, V8 or M9 in the GDS.
 
-The block's views must not be mixed across corners in one session. For
-hold at the chip, time flat with the netlist and SPEF (section 10).
+The block's views must not be mixed across corners in one session.
 
-10 Caveats
+10 Timing models
+================
+
+10.1 Use
+--------
+
+Each mode and corner has a late and an early library of the same cell. The
+chip reads both into one scene, the late one with ``read_liberty -max`` and
+the early one with ``read_liberty -min``, and times the block's ports through
+them alone. The two libraries hold the same pins, pin capacitances and
+check arcs, and differ in the clock-to-output delays and output transitions.
+Their arcs are listed below.
+
+.. code-block:: text
+
+   Arc                        Late library                 Early library
+   setup_rising at inputs     worst setup from clock pin   the same
+   hold_rising at inputs      worst hold from clock pin    the same
+   rising_edge to outputs     latest delay and transition  earliest delay and transition
+   min, max_clock_tree_path   nominal insertion delay      the same
+
+Every arc counts from the edge at the block's clock pin and holds the
+block's own 5% derates (10% on the SRAM arcs). The chip must therefore
+leave the block's instance out of its own cell derates, for example with
+``set_timing_derate -early 1.0 -cell_delay`` and ``set_timing_derate -late
+1.0 -cell_delay`` on the instance. The clock-to-output tables run over the
+chip's load on the output net, on the load axis of the block's output
+driver. The output pins carry no capacitance, because OpenSTA adds an
+output pin's capacitance to the load of its own arcs and the tables already
+hold the block's side of the net. The input pin capacitance is the block's
+whole port net, wire and loads.
+
+The setup arc on core_rst_n and fab_rst_n holds the block's part of the
+reset bound, which is the path from the pin to the first synchroniser stage
+and that stage's setup time, with no clock latency. With the bound of
+section 5 applied at the chip, the max-delay path ends on this arc and
+reads the slack that the block's sign-off reads. Without the bound the arc
+is timed as an ordinary setup check, which is pessimistic by the capture
+clock's latency. The reset pins have no hold arc in func mode. In shift
+mode each reset is timed as data and also reaches s_axis_tready through
+the test bypass, so the shift models carry a combinational arc from each
+reset pin to s_axis_tready.
+
+10.2 How the models are built
+-----------------------------
+
+``write_timing_model`` of the installed OpenROAD and OpenSTA (3.1.0) takes
+only ``-scene``, ``-library_name`` and ``-cell_name``. Its arcs are not
+usable as they stand, for four reasons.
+
+- It sets the SDC's derates aside, so every arc is nominal.
+- It writes one clock-to-output arc per output, from the latest path, with
+  no early arc and no option for one.
+- It builds each output table from the output driver's own table and
+  leaves out the block's load on that net (18.6 fF on m_axis_tlast).
+- It turns the reset bound into a setup check against the clock and drops
+  the bound.
+
+``make handoff`` therefore takes the cell, the pins, the pin capacitances
+and the load axes from the writer, and measures every figure in the routed
+netlist with SPEF under the block's constraints, derates included. Each
+port is driven by the BUFx2_ASAP7_75t_L of the sign-off and given a delay of
+0 from its own clock. Setup and hold are the worst over the paths from each
+input, per edge. The clock-to-output delay and transition are measured at
+every point of the load axis, earliest and latest, with the SPEF read again
+at each point. The delay of the port driver into the model's pin, measured
+with the writer's pin capacitance, is taken out of every figure, so that
+the chip's own driver delay is not counted twice. The scripts are
+``flow/handoff_model.tcl``, ``flow/handoff_drive.tcl``,
+``flow/handoff_measure.tcl`` and ``scripts/handoff_liberty.py``.
+
+OpenSTA honours the early library for hold. With the late library read for
+both sides, hold at the three output groups read 51 to 66 ps better than
+the netlist's at func SS, which is the spread between the latest and the
+earliest clock-to-output. The min_delay_flag attribute of Liberty was not
+tried.
+
+10.3 Model check
+----------------
+
+``make model-check`` times the block's ports at every mode and corner in
+three OpenSTA sessions. The netlist session reads the routed netlist, its
+SPEF and the resolved SDC as they stand, reference pins included, which is
+the sign-off's own port timing. The context session reads the same netlist
+with each reference pin's arrival given as a plain delay from the port's
+clock, the latest for a -max delay and the earliest for a -min delay, as
+OpenSTA takes a reference pin. The model session reads the two libraries in
+that context. The check fails on a missing figure, on a context slack that
+differs from the netlist's by more than 0.5 ps, and on a model slack that is
+more than 5 ps better or 30 ps worse than the netlist's. It also compares
+the input pin capacitance and the output transitions. ``make
+model-check-fault`` shows it failing on a late clock-to-output arc made
+40 ps faster. The results are kept in the run record "Model check of the
+Liberty views".
+
+The release run's views passed at every group, mode and corner. The range
+of the model's slack less the netlist's over the seven port groups is
+listed below, in ps, with the widest transition difference. The input
+capacitances agreed to 0.001 fF.
+
+.. code-block:: text
+
+   Mode   Corner   Setup           Hold            Transition
+   func   SS       0.0 to +0.4     -0.1 to 0.0     -1.2
+   func   TT       0.0 to +0.1     -0.1 to 0.0     -0.8
+   func   FF       -0.1 to +0.1    0.0             -0.7
+   shift  SS       0.0 to +0.4     -0.1 to 0.0     -1.2
+   shift  FF       -0.1 to +0.1    0.0             -0.7
+
+No port group therefore needs flat timing at the chip. The largest
+optimism, +0.4 ps on scan_output setup at SS, comes from the interpolation
+of the load table at the context's 4 fF and lies inside the 5 ps that the
+check allows. The reset ports have no hold check in func mode, in the
+netlist and in the models alike.
+
+11 Caveats
 ==========
 
 The SRAM views are characterised at the typical corner only. Their arcs
 carry a 10% derate at SS and FF, and every timing and power figure that
 rests on them is an estimate.
 
-The Liberty models err optimistic on hold at the outputs. The model check
-of the release run (run record "Model check of the Liberty views") found
-output hold slack 37 to 93 ps better through the models than through the
-netlist with SPEF, at SS and FF, and setup 12 to 60 ps better on the tile
-input, m_axis_tready and scan_in. Input hold agreed within 22 ps. Hold at
-the block's outputs, and setup at its inputs, must therefore be signed off
-flat, or with at least 93 ps of hold and 60 ps of setup margin on the
-models.
+The models' check and delay arcs are scalar in the input transition. They
+hold the figures for the sign-off's BUFx2_ASAP7_75t_L at every input, and a
+chip driver with a much slower edge changes the block's first stages in a
+way that the models do not show. The model check compares the outputs at
+the sign-off's 4 fF only. The other points of each load table were
+measured in the same way but are not compared.
 
 The release run passed sign-off with setup +79.3 ps at SS and hold +6.7 ps
 at FF inside the block. Hold inside the block is that thin, so a flat chip
 timing run should include the block's internal hold paths as well.
 
-11 Seven-layer stack
+12 Seven-layer stack
 ====================
 
 The block uses the kit's ASAP7 platform cut at M7, which ``make

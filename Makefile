@@ -219,7 +219,7 @@ model-check: $(HANDOFF_VIEWS)
 own-checks: slvt-share slvt-share-fault grid-share grid-share-fault \
             reset-four-state reset-four-state-fault scan-shift scan-shift-fault \
             clock-tree-figures clock-tree-figures-fault gds-layers gds-layers-fault \
-            idle-power idle-power-fault
+            idle-power idle-power-fault eco-wires eco-wires-fault
 
 OPENROAD_PYTHON = openroad -python -no_splash -exit
 
@@ -276,6 +276,28 @@ idle-power-fault: $(IDLE_NETLIST) $(IDLE_ODB)
 	    test $$? -eq 1
 	grep -q '^FAIL idle power is 100.0% of full load' build/idle_power/fault/report.txt
 	! grep -q '^ERROR' build/idle_power/fault/report.txt
+
+# --------------------------------------------------------------------------
+# ECO wires
+# --------------------------------------------------------------------------
+
+.PHONY: eco-wires eco-wires-fault
+
+ECO_WIRES = $(OPENROAD_PYTHON) scripts/eco_wires.py
+
+eco-wires: $(FLOW_DRT_ODB) $(FLOW_ECO_ODB)
+	mkdir -p build/eco_wires
+	status=0; $(ECO_WIRES) $^ --report build/eco_wires/report.txt > build/eco_wires/run.log 2>&1 || status=$$?; \
+	    grep -v '^rerouted ' build/eco_wires/run.log; test $$status -eq 0
+
+# A stub added to one unchanged net's wire must fail the check on that net.
+eco-wires-fault: $(FLOW_DRT_ODB) $(FLOW_ECO_ODB)
+	mkdir -p build/eco_wires/fault
+	net=$$($(OPENROAD_PYTHON) tests/faults/moved_wire.py $^ build/eco_wires/fault/moved_wire.odb | tail -n 1); \
+	    echo "stub on $$net"; test -n "$$net" || exit 1; \
+	    status=0; $(ECO_WIRES) $< build/eco_wires/fault/moved_wire.odb > build/eco_wires/fault/run.log 2>&1 || status=$$?; \
+	    grep -v '^rerouted ' build/eco_wires/fault/run.log; test $$status -eq 1 && \
+	    grep -qxF "differs $$net" build/eco_wires/fault/run.log
 
 # --------------------------------------------------------------------------
 # Clock tree figures and upper layers

@@ -1,0 +1,119 @@
+# ============================================================================
+# eco_wires.py
+# Wire comparison of the routed and ECO databases
+# ============================================================================
+
+import argparse
+import os
+import re
+import sys
+
+import odb
+
+FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+
+
+# read_db aborts on a missing file, so the path is checked first.
+def read(path):
+    if not os.path.isfile(path):
+        raise SystemExit(f"FAIL cannot read {path}")
+    database = odb.dbDatabase.create()
+    try:
+        odb.read_db(database, path)
+    except Exception as error:
+        raise SystemExit(f"FAIL cannot read {path}: {error}")
+    chip = database.getChip()
+    if chip is None or chip.getBlock() is None:
+        raise SystemExit(f"FAIL cannot read {path}: no block")
+    return database, chip.getBlock()
+
+
+# A flavour swap keeps the footprint and the pin shapes, so it counts as the
+# same cell.
+def footprint(inst):
+    return FLAVOUR.sub("", inst.getMaster().getName())
+
+
+def placement(inst):
+    return (footprint(inst), inst.getLocation(), inst.getOrient())
+
+
+def terminals(net):
+    pins = {(iterm.getInst().getName(), iterm.getMTerm().getName()) for iterm in net.getITerms()}
+    pins |= {("PIN", bterm.getName()) for bterm in net.getBTerms()}
+    return pins
+
+
+def shapes(net):
+    wire = net.getWire()
+    if wire is None:
+        return []
+    found = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            box = shape.shape
+            if box.isVia():
+                via = box.getTechVia() or box.getVia()
+                name = via.getName() if via is not None else "via"
+            else:
+                name = box.getTechLayer().getName()
+            found.append((name, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return sorted(found)
+
+
+def signal_nets(block):
+    return {net.getName(): net for net in block.getNets()
+            if not net.isSpecial() and net.getSigType() not in ("POWER", "GROUND")}
+
+
+def compare(before_block, after_block):
+    before_insts = {inst.getName(): placement(inst) for inst in before_block.getInsts()}
+    changed = {inst.getName() for inst in after_block.getInsts()
+               if before_insts.get(inst.getName()) != placement(inst)}
+
+    before_nets = signal_nets(before_block)
+    after_nets = signal_nets(after_block)
+    rerouted = []
+    differing = []
+    for name, net in sorted(after_nets.items()):
+        old = before_nets.get(name)
+        pins = terminals(net)
+        if old is None or terminals(old) != pins or any(inst in changed for inst, _ in pins):
+            rerouted.append(name)
+        elif shapes(old) != shapes(net):
+            differing.append(name)
+    return changed, rerouted, differing, len(after_nets)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("before")
+    parser.add_argument("after")
+    parser.add_argument("--report")
+    arguments = parser.parse_args()
+
+    _, before_block = read(arguments.before)
+    _, after_block = read(arguments.after)
+    changed, rerouted, differing, total = compare(before_block, after_block)
+
+    lines = [f"eco wires: {len(changed)} new or changed cells, {total} signal nets",
+             f"eco wires: {len(rerouted)} nets on new or changed cells ({100.0 * len(rerouted) / total:.2f}%)"]
+    lines += [f"rerouted {name}" for name in rerouted]
+    lines += [f"differs {name}" for name in differing]
+    if differing:
+        lines.append(f"FAIL {len(differing)} unchanged nets have other wires")
+    else:
+        lines.append("PASS every unchanged net keeps its wires")
+    print("\n".join(lines))
+    if arguments.report:
+        with open(arguments.report, "w") as report:
+            report.write("\n".join(lines) + "\n")
+    return 1 if differing else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -196,45 +196,46 @@ global_route -start_incremental
 # Port-register clock arrival
 # ----------------------------------------------------------------------------
 
-# Port budgets count from the mean clock arrival at each clock's port
-# registers, and sign-off allows every port register 5% of the period
-# (45 ps) from that mean. In the fourth full run a scan chain's last flop,
-# on a gated branch of the always-on tree, arrived 46 ps after the core_clk
-# mean. A port register more than 30 ps later than its mean therefore takes
-# its clock from the input of its clock buffer, one buffer at a time. It
-# stays on the same gated or free clock, so no function changes.
-proc port_registers {block} {
+# Port budgets count from the mean clock arrival at each clock's registers,
+# and sign-off allows every port register 5% of the period (45 ps for
+# core_clk, 62.5 ps for fab_clk) from that mean. In the fourth full run a
+# scan chain's last flop, on a gated branch of the always-on tree, arrived
+# 46 ps after the core_clk mean. A port register more than 30 ps later than
+# its mean therefore takes its clock from the input of its clock buffer, one
+# buffer at a time. It stays on the same gated or free clock, so no function
+# changes.
+#
+# A port register is one that sign-off counts in the func mode: the capture
+# register of a timed path from a data input port, unless a set_max_delay
+# bounds that path, and every register in the fan-in of an output port with
+# an output delay. The timer follows the paths through any logic. The flow
+# SDC leaves test_mode and scan_en free, so they are held at 0 for the search
+# as the func mode holds them, and released after it.
+proc port_registers {} {
+  set test_controls [get_ports {test_mode scan_en}]
+  set_case_analysis 0 $test_controls
+
   set registers [dict create]
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        foreach input [[$iterm getInst] getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-            foreach source [[$input getNet] getITerms] {
-              if {[$source isOutputSignal] && [[[$source getInst] getMaster] findMTerm CLK] ne "NULL"} {
-                dict set registers [[$source getInst] getName] 1
-              }
-            }
-          }
-        }
-      } else {
-        foreach output [[$iterm getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            foreach sink [[$output getNet] getITerms] {
-              if {[[$sink getMTerm] getName] in {D SI} && [[[$sink getInst] getMaster] findMTerm CLK] ne "NULL"} {
-                dict set registers [[$sink getInst] getName] 1
-              }
-            }
-          }
-        }
-      }
+  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 10000000] {
+    if {![$path_end is_path_delay] && ([$path_end is_check] || [$path_end is_latch_check])} {
+      dict set registers [[sta::sta_to_db_inst [[[$path_end target_clk_path] pin] instance]] getName] 1
     }
   }
-  return [dict keys $registers]
+
+  set outputs {}
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 10000000] {
+    if {[$path_end is_output_delay] && ![sta::is_clock [$path_end pin]]} {
+      lappend outputs [$path_end pin]
+    }
+  }
+  foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+    if {![$pin is_top_level_port]} {
+      dict set registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
+    }
+  }
+
+  unset_case_analysis $test_controls
+  return $registers
 }
 
 # A clock pin's driver is found by the master's pin direction, because
@@ -269,27 +270,45 @@ proc clock_root {net} {
   return ""
 }
 
+# A register that moves twice leaves the net that it joined first as it
+# was, so that net keeps its wire.
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {$iterm getName}]
+}
+
 proc clock_arrival {inst} {
   get_property [get_pins [$inst getName]/CLK] arrival_max_rise
 }
 
-set clock_moves 0
-set port_insts [lmap name [port_registers $block] {$block findInst $name}]
-foreach clock {core_clk fab_clk} {
-  set members {}
-  foreach inst $port_insts {
-    if {[clock_root [[$inst findITerm CLK] getNet]] eq $clock} {
-      lappend members $inst
-    }
-  }
-  if {[llength $members] == 0} {
+# The mean is taken over every register of the clock, macros aside, as
+# sign-off takes it.
+set clock_registers [dict create core_clk {} fab_clk {}]
+foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock]} {
     continue
   }
-  set total 0.0
-  foreach inst $members {
-    set total [expr {$total + [clock_arrival $inst]}]
+  set clock [clock_root [[sta::sta_to_db_pin $pin] getNet]]
+  if {[dict exists $clock_registers $clock]} {
+    dict lappend clock_registers $clock $inst
   }
-  set mean [expr {$total / [llength $members]}]
+}
+
+set port_names [port_registers]
+set port_list [open [file join $::env(FLOW_REPORTS) eco_port_registers.rpt] w]
+set clock_moves 0
+set moved_nets [dict create]
+foreach clock {core_clk fab_clk} {
+  set members {}
+  set total 0.0
+  foreach inst [dict get $clock_registers $clock] {
+    set total [expr {$total + [clock_arrival $inst]}]
+    if {[dict exists $port_names [$inst getName]]} {
+      lappend members $inst
+      puts $port_list "$clock [$inst getName]"
+    }
+  }
+  set mean [expr {$total / [llength [dict get $clock_registers $clock]]}]
   foreach inst $members {
     for {set step 0} {$step < 3 && [clock_arrival $inst] - $mean > 30.0} {incr step} {
       set clock_pin [$inst findITerm CLK]
@@ -303,13 +322,20 @@ foreach clock {core_clk fab_clk} {
       set upstream [[$buffer findITerm A] getNet]
       puts [format "Port register %s: %.1f ps against a %s mean of %.1f ps, clock moved to %s" \
         [$inst getName] [clock_arrival $inst] $clock $mean [$upstream getName]]
+      foreach net [list $leaf $upstream] {
+        if {![dict exists $moved_nets $net]} {
+          dict set moved_nets $net [net_pins $net]
+        }
+      }
       $clock_pin disconnect
       $clock_pin connect $upstream
       incr clock_moves
     }
   }
-  lappend summary [format "Port registers on %s: %d, mean arrival %.1f ps" $clock [llength $members] $mean]
+  puts [format "Port registers on %s: %d of %d registers" $clock [llength $members] [llength [dict get $clock_registers $clock]]]
+  lappend summary [format "Port registers on %s: %d, mean arrival of its registers %.1f ps" $clock [llength $members] $mean]
 }
+close $port_list
 lappend summary "Port-register clock moves: $clock_moves"
 
 # ----------------------------------------------------------------------------
@@ -389,26 +415,175 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Routing only the changed nets and their neighbours stopped twice on
-# DRT-1231, on a scan enable pin whose net was left routed. Every signal
-# wire is therefore destroyed and routed again from its guide, which takes
-# about as long as the first detailed route and cannot leave a pin without
-# access.
-set rerouted 0
-foreach net [$block getNets] {
-  if {([llength $changed] == 0 && $clock_moves == 0) || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
+# ----------------------------------------------------------------------------
+# Nets routed again
+# ----------------------------------------------------------------------------
+
+# Only the nets on new or resized cells, and the clock nets that a port
+# register left or joined for good, lose their wires.
+set route_nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set route_nets [$net getName] $net
+    }
   }
 }
+dict for {net pins} $moved_nets {
+  if {[net_pins $net] ne $pins} {
+    dict set route_nets [$net getName] $net
+  }
+}
+foreach net [dict values $route_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set rerouted [dict size $route_nets]
 puts "Hold ECO: [llength $changed] new or resized cells, $rerouted nets to route"
 
+# Incremental global routing deletes the wire of every net whose pins were
+# touched, so a clock net that a register left and joined again would lose
+# its wire. Such a net's wire is set aside over the global route.
+set kept_wires [dict create]
+dict for {net pins} $moved_nets {
+  if {[net_pins $net] eq $pins && [$net getWire] ne "NULL"} {
+    dict set kept_wires $net [$net getWire]
+    [$net getWire] detach
+  }
+}
+
 global_route -end_incremental
+
+dict for {net wire} $kept_wires {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $wire attach $net
+}
 check_placement -verbose
+
+# The router rips up and reroutes any net near a violation, FIXED wiring
+# included. Every other routed net is therefore made special for the route,
+# with a copy of its wire as special wiring, which the router reads as fixed
+# shapes. The router deletes the wire of a special net when it writes back,
+# so the wire itself is detached for the route. Afterwards the copy goes and
+# the wire is attached again unchanged. A special net's guides stop the
+# router (DRT-0218), so they are set aside for the route as well.
+#
+# A net whose M1 or M2 wiring lies on a new or resized cell, or within
+# 0.1 um of it, stays free. With every such wire held, the route ended with
+# 5 M2 violations that no iteration could repair, four of them against the
+# held wire of u_sequencer/decoder/input_beat[13].
+proc hold_net {net boxes} {
+  set specs {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getVia]
+        }
+        set low [[$via getBottomLayer] getName]
+        set origin [$shape cget -point]
+        lappend specs [list $via [$origin x] [$origin y]]
+      } else {
+        set low [[$box getTechLayer] getName]
+        lappend specs [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      if {$low in {M1 M2}} {
+        foreach cell $boxes {
+          lassign $cell x1 y1 x2 y2
+          if {[$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1} {
+            return 0
+          }
+        }
+      }
+    }
+  }
+
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  set ::held_guides($net) $guides
+  $net clearGuides
+
+  set ::held_wires($net) [$net getWire]
+  [$net getWire] detach
+
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach spec $specs {
+    if {[llength $spec] == 3} {
+      odb::dbSBox_create $swire {*}$spec STRIPE
+    } else {
+      lassign $spec layer x1 y1 x2 y2
+      set width [expr {min($x2 - $x1, $y2 - $y1)}]
+      set direction [expr {$x2 - $x1 >= $y2 - $y1 ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
+      odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE $direction $width
+    }
+  }
+  $net setSpecial
+  return 1
+}
+
+proc release_net {net} {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $::held_wires($net) attach $net
+  foreach saved $::held_guides($net) {
+    lassign $saved layer via_layer box congested connected jumper
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $guide setIsConnectedToTerm $connected
+    $guide setIsJumper $jumper
+  }
+}
+
+set reach [expr {[$block getDbUnitsPerMicron] / 10}]
+set cell_boxes {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend cell_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+
+set held {}
+set neighbours 0
+if {$rerouted > 0} {
+  foreach net [$block getNets] {
+    if {[dict exists $route_nets [$net getName]] || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[hold_net $net $cell_boxes]} {
+      lappend held $net
+    } else {
+      incr neighbours
+    }
+  }
+}
+puts "Held nets: [llength $held], free neighbours: $neighbours"
+
+# The router keeps the access points that the held pins had in the routed
+# database, and writing them back after the route stopped it on signal 11,
+# because pin access had replaced them. The held pins therefore lose their
+# stored access points, which no held net needs.
+foreach net $held {
+  foreach iterm [$net getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+}
 
 if {$rerouted > 0} {
   detailed_route \
@@ -416,6 +591,10 @@ if {$rerouted > 0} {
     -droute_end_iter 64 \
     -or_seed 42 \
     -verbose 1
+}
+
+foreach net $held {
+  release_net $net
 }
 
 check_antennas
@@ -429,6 +608,7 @@ lappend summary "Threshold swaps: $setup_swaps for setup, $hold_swaps for hold"
 lappend summary [format "SLVT share after the ECO: %.2f%%" [expr {100.0 * [slvt_share $block]}]]
 lappend summary "Slew repair: $slew_repairs new or resized cells"
 lappend summary "Hold ECO: [llength $changed] new or resized cells, $mend_buffers of them mending buffers, $rerouted nets routed again"
+lappend summary "Neighbours left free for the route: $neighbours"
 # The new nets have no parasitics until the extraction stage.
 lappend summary {*}[timing_lines "After the ECO, before extraction"]
 write_lines eco.rpt $summary

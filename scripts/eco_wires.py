@@ -44,7 +44,7 @@ def terminals(net):
     return pins
 
 
-def shapes(net):
+def shapes(net, low_layers=False):
     wire = net.getWire()
     if wire is None:
         return []
@@ -58,11 +58,23 @@ def shapes(net):
             box = shape.shape
             if box.isVia():
                 via = box.getTechVia() or box.getVia()
-                name = via.getName() if via is not None else "via"
+                name = via.getName()
+                low = via.getBottomLayer().getName()
             else:
-                name = box.getTechLayer().getName()
-            found.append((name, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+                name = low = box.getTechLayer().getName()
+            found.append((low if low_layers else name, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
     return sorted(found)
+
+
+# The ECO leaves a net free for its route when the net's M1 or M2 wiring
+# lies on a new or resized cell or within 0.1 um of it. The same rule is
+# applied here to the routed database.
+def neighbour(net, cell_boxes):
+    for low, x1, y1, x2, y2 in shapes(net, low_layers=True):
+        if low in ("M1", "M2") and any(x1 <= right and x2 >= left and y1 <= top and y2 >= bottom
+                                       for left, bottom, right, top in cell_boxes):
+            return True
+    return False
 
 
 def signal_nets(block):
@@ -74,10 +86,16 @@ def compare(before_block, after_block):
     before_insts = {inst.getName(): placement(inst) for inst in before_block.getInsts()}
     changed = {inst.getName() for inst in after_block.getInsts()
                if before_insts.get(inst.getName()) != placement(inst)}
+    reach = after_block.getDbUnitsPerMicron() // 10
+    cell_boxes = []
+    for name in changed:
+        box = after_block.findInst(name).getBBox()
+        cell_boxes.append((box.xMin() - reach, box.yMin() - reach, box.xMax() + reach, box.yMax() + reach))
 
     before_nets = signal_nets(before_block)
     after_nets = signal_nets(after_block)
     rerouted = []
+    neighbours = []
     differing = []
     for name, net in sorted(after_nets.items()):
         old = before_nets.get(name)
@@ -85,8 +103,11 @@ def compare(before_block, after_block):
         if old is None or terminals(old) != pins or any(inst in changed for inst, _ in pins):
             rerouted.append(name)
         elif shapes(old) != shapes(net):
-            differing.append(name)
-    return changed, rerouted, differing, len(after_nets)
+            if neighbour(old, cell_boxes):
+                neighbours.append(name)
+            else:
+                differing.append(name)
+    return changed, rerouted, neighbours, differing, len(after_nets)
 
 
 def main():
@@ -98,11 +119,13 @@ def main():
 
     _, before_block = read(arguments.before)
     _, after_block = read(arguments.after)
-    changed, rerouted, differing, total = compare(before_block, after_block)
+    changed, rerouted, neighbours, differing, total = compare(before_block, after_block)
 
     lines = [f"eco wires: {len(changed)} new or changed cells, {total} signal nets",
-             f"eco wires: {len(rerouted)} nets on new or changed cells ({100.0 * len(rerouted) / total:.2f}%)"]
+             f"eco wires: {len(rerouted)} nets on new or changed cells ({100.0 * len(rerouted) / total:.2f}%)",
+             f"eco wires: {len(neighbours)} neighbours beside them routed again"]
     lines += [f"rerouted {name}" for name in rerouted]
+    lines += [f"neighbour {name}" for name in neighbours]
     lines += [f"differs {name}" for name in differing]
     if differing:
         lines.append(f"FAIL {len(differing)} unchanged nets have other wires")

@@ -15,8 +15,15 @@ before_path, after_path, fault_path = sys.argv[1:4]
 _, before_block = eco_wires.read(before_path)
 after_database, after_block = eco_wires.read(after_path)
 
-# The first signal net by name that keeps its cells and its wire is taken.
+# The first signal net by name that keeps its cells and its wire, away from
+# every new or changed cell, is taken.
 before_insts = {inst.getName(): eco_wires.placement(inst) for inst in before_block.getInsts()}
+reach = after_block.getDbUnitsPerMicron() // 10
+cell_boxes = []
+for inst in after_block.getInsts():
+    if before_insts.get(inst.getName()) != eco_wires.placement(inst):
+        box = inst.getBBox()
+        cell_boxes.append((box.xMin() - reach, box.yMin() - reach, box.xMax() + reach, box.yMax() + reach))
 before_nets = eco_wires.signal_nets(before_block)
 chosen = None
 for name, net in sorted(eco_wires.signal_nets(after_block).items()):
@@ -25,7 +32,7 @@ for name, net in sorted(eco_wires.signal_nets(after_block).items()):
         continue
     if all(before_insts.get(iterm.getInst().getName()) == eco_wires.placement(iterm.getInst())
            for iterm in net.getITerms()):
-        if eco_wires.shapes(old) == eco_wires.shapes(net):
+        if eco_wires.shapes(old) == eco_wires.shapes(net) and not eco_wires.neighbour(old, cell_boxes):
             chosen = net
             break
 if chosen is None:

@@ -209,11 +209,15 @@ between a new slew-repair net and a held net, all at one point.
    Lef58EolKeepOut/M6: net11077 and u_front/u_col_dft/_03100_ at 200.657 42.976 um
    Lef58SpacingEndOfLine/M6: net11077 and u_front/u_col_dft/_03100_ at 200.657 42.960 um
 
-The router reported no violation there, so it does not hold the special
-copy of a held wire to the M6 end-of-line rules as it holds a routed wire.
-This is not yet fixed. A second route that releases the nets named by a
-DRC check of the restored wiring is the likely remedy, and it has not been
-written or run. The drc group's result is given in section 5.
+The router reported no violation there. The held net's wire in
+12_detail_route.odb carries a router patch on M6 at (200.604, 42.960) um,
+beside the markers. The special copy is built from the wire's paths, which
+leave the patches out, so the router did not see that patch when it
+routed net11077. In 12_detail_route.odb 71,173 nets carry 224,822 such
+patches. The copy must take the patches as well, which is not yet done,
+and no run with that change exists. For the same reason the wire
+comparison compares paths and not patches. The drc group had not ended
+when this record was written.
 
 5 Not checked
 =============

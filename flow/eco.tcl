@@ -476,6 +476,36 @@ check_placement -verbose
 # 0.1 um of it, stays free. With every such wire held, the route ended with
 # 5 M2 violations that no iteration could repair, four of them against the
 # held wire of u_sequencer/decoder/input_beat[13].
+# The router's patches are RECT entries of the wire, which the path
+# iterator passes over. Each lies at the point decoded just before it, and
+# its four offsets are read from the wire's own data, in the same order.
+proc wire_patches {wire} {
+  set offsets {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) == 0x0e} {
+      lappend offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
+    }
+  }
+
+  set patches {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op == $::odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$op == $::odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+    } elseif {$op == $::odb::dbWireDecoder_RECT} {
+      lassign [lindex $offsets [llength $patches]] x1 y1 x2 y2
+      lappend patches [list [$decoder getLayer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+  }
+  if {[llength $patches] != [llength $offsets]} {
+    error "[[$wire getNet] getName]: [llength $offsets] patches in the wire data, [llength $patches] decoded"
+  }
+  return $patches
+}
+
 proc hold_net {net boxes} {
   set specs {}
   set paths [odb::dbWirePathItr]
@@ -506,6 +536,21 @@ proc hold_net {net boxes} {
         }
       }
     }
+  }
+
+  # Patches are held as well, since a copy without them let a new wire
+  # break the M6 end-of-line rules against a held patch.
+  foreach patch [wire_patches [$net getWire]] {
+    lassign $patch layer px1 py1 px2 py2
+    if {[$layer getName] in {M1 M2}} {
+      foreach cell $boxes {
+        lassign $cell x1 y1 x2 y2
+        if {$px1 <= $x2 && $px2 >= $x1 && $py1 <= $y2 && $py2 >= $y1} {
+          return 0
+        }
+      }
+    }
+    lappend specs $patch
   }
 
   set guides {}

@@ -66,11 +66,48 @@ def shapes(net, low_layers=False):
     return sorted(found)
 
 
+# The router's patches are RECT entries, which the path iterator passes
+# over. Each lies at the point decoded just before it, with its offsets in
+# the wire's own data.
+def patches(net):
+    wire = net.getWire()
+    if wire is None:
+        return []
+    offsets = [[wire.getData(index + step) for step in range(4)]
+               for index in range(wire.length()) if wire.getOpcode(index) & 0x1F == 0x0E]
+    found = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    point = None
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            break
+        if op == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()
+        elif op == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif op == odb.dbWireDecoder.RECT:
+            x1, y1, x2, y2 = offsets[len(found)]
+            found.append((decoder.getLayer().getName(), point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2))
+    if len(found) != len(offsets):
+        raise SystemExit(f"FAIL {net.getName()}: {len(offsets)} patches in the wire data, {len(found)} decoded")
+    return found
+
+
+# Every entry of the wire, patches, terminals and colours included
+def raw_wire(net):
+    wire = net.getWire()
+    if wire is None:
+        return None
+    return [(wire.getOpcode(index), wire.getData(index)) for index in range(wire.length())]
+
+
 # The ECO leaves a net free for its route when the net's M1 or M2 wiring
-# lies on a new or resized cell or within 0.1 um of it. The same rule is
-# applied here to the routed database.
+# or patches lie on a new or resized cell or within 0.1 um of it. The same
+# rule is applied here to the routed database.
 def neighbour(net, cell_boxes):
-    for low, x1, y1, x2, y2 in shapes(net, low_layers=True):
+    for low, x1, y1, x2, y2 in shapes(net, low_layers=True) + patches(net):
         if low in ("M1", "M2") and any(x1 <= right and x2 >= left and y1 <= top and y2 >= bottom
                                        for left, bottom, right, top in cell_boxes):
             return True
@@ -102,7 +139,7 @@ def compare(before_block, after_block):
         pins = terminals(net)
         if old is None or terminals(old) != pins or any(inst in changed for inst, _ in pins):
             rerouted.append(name)
-        elif shapes(old) != shapes(net):
+        elif raw_wire(old) != raw_wire(net):
             if neighbour(old, cell_boxes):
                 neighbours.append(name)
             else:

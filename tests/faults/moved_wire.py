@@ -32,7 +32,7 @@ for name, net in sorted(eco_wires.signal_nets(after_block).items()):
         continue
     if all(before_insts.get(iterm.getInst().getName()) == eco_wires.placement(iterm.getInst())
            for iterm in net.getITerms()):
-        if eco_wires.shapes(old) == eco_wires.shapes(net) and not eco_wires.neighbour(old, cell_boxes):
+        if eco_wires.raw_wire(old) == eco_wires.raw_wire(net) and not eco_wires.neighbour(old, cell_boxes):
             chosen = net
             break
 if chosen is None:

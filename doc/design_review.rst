@@ -16,7 +16,9 @@ reset rules were written. Rows R1 to R10 come from the first review and S1 to
 S5 from the second. Rows L1 and L2 come from the first clock tree and the
 four-state reset simulation, and change the plan's clock gating and reset
 rules. Rows C1 to C3 come from the full runs and change the plan's size,
-sum-store placement and clock structure. Each fix is now in the Stresa-MFNR burst merge
+sum-store placement and clock structure. Rows H1 to H3 come from reading
+the release 1.0 hand-off as chip integration would, and change the timing
+models and the routed ECO. Each fix is now in the Stresa-MFNR burst merge
 specification or the Stresa-MFNR interface specification, at the section
 given. The findings are listed below.
 
@@ -224,6 +226,48 @@ given. The findings are listed below.
        (67.8 ps), port skew (34.6 ps) and clock-pin slew (51.3 ps).
      - clock tree figures at every corner, sign-off clocks check (fourth
        and fifth full runs)
+   * - H1
+     - The Liberty models of release 1.0 were optimistic. Each output had
+       one clock-to-output arc from the latest path, so output hold read 37
+       to 93 ps better through the models than through the routed netlist.
+       The writer's arcs are nominal (no derates), leave out the block's own
+       load on each output net, and turn the reset ports' bound into a loose
+       setup check, so setup at m_axis_tready, scan_in and the tile input
+       read 12 to 60 ps better too.
+     - high
+     - Each mode and corner is delivered as a late and an early library,
+       read with read_liberty -max and -min. The writer gives the structure
+       and load axes, and every figure is measured in the routed netlist with
+       SPEF under the block's constraints. The reset arc holds the bound's
+       inner part. make model-check fails on a group that is optimistic or
+       more than 30 ps pessimistic (integration datasheet, section 10).
+     - make model-check and model-check-fault on the views of the sixth
+       full run
+   * - H2
+     - The routed ECO destroyed every signal wire (99,080 nets) and routed
+       the block again when one cell changed, 41 minutes a round, because
+       routing only the changed nets had stopped on DRT-1231. A kept wire
+       whose pin's access point moved beside a new cell leaves a worker
+       without an access point for that pin. A later metal-only change
+       could not keep the released routing.
+     - medium
+     - Only the nets on new or resized cells are routed again. Every other
+       routed net is held for the route as special wiring, its patches
+       included, and then gets its own wire back. Nets with M1 or M2 wiring
+       within 0.1 um of a new cell stay free and are listed.
+     - make eco-wires and eco-wires-fault, sign-off routing and drc groups
+       (sixth full run)
+   * - H3
+     - The ECO traced one cell from each port and found 81 core_clk and 338
+       fab_clk port registers, where the sign-off counts 114 and 1054, and
+       took each clock's mean over that subset. A late port register behind
+       logic was never seen.
+     - medium
+     - The ECO takes the sign-off's rule: the capture register of every
+       timed path from a data input that no set_max_delay bounds, and every
+       register in the fan-in of a constrained output, with test_mode and
+       scan_en at 0, against the mean of all the clock's registers.
+     - ECO report counts, sign-off clocks check (sixth full run)
 
 2 Coverage
 ==========
@@ -243,5 +287,8 @@ The status of the covering tests is listed below.
    sign-off IR check with edge sources           pass, fifth full run (2.51%)
    grid share script, grid datasheet             pass, fifth full run (33.8% on M7)
    routed timing of the sum-store read           setup and slew met, fifth full run
+   model check, early and late libraries         SIXTH_MODEL
+   ECO wire comparison                           SIXTH_WIRES
+   ECO port registers against the sign-off       SIXTH_PORTS
 
 A row stays open until every test named in it passes.

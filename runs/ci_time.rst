@@ -193,13 +193,50 @@ as the total.
 A stage that ends well after its line here took longer than in these
 runs, and the time stamps of the log show which one.
 
-6 Not checked
+6 Clean-clone run of 1403885
+============================
+
+``.ci/run`` ran in a fresh clone of 1403885 with an empty build folder and
+an empty HOME, and passed in 1,061 s (``real 17m40.827s``). It did not have
+the machine to itself. The release run's ``make signoff`` (12 threads a
+stage) was in its synthesis-to-placement stages beside it, and a sign-off
+routing and DRC run at ``-j 4`` on another build ran throughout. The
+stage lines that ``.ci/run`` printed follow.
+
+.. code-block:: text
+
+   ci stage 1_synth.v            done at   207 s
+   ci stage 2_floorplan.odb      done at   224 s
+   ci stage 3_taps.odb           done at   239 s
+   ci stage 4_pdn.odb            done at   323 s
+   ci stage 5_scan_swap.odb      done at   344 s
+   ci stage 6_global_place.odb   done at   955 s
+   ci stage 7_scan_stitch.odb    done at   975 s
+   ci stage ci_checks.log        done at  1000 s
+   ci total                          1061 s
+
+The bench group ended at 259 s (mutants 242 s) and the unit tests at
+194 s, both well inside synthesis and the floorplan stages. The early run
+at ``-j 6`` took 75 s, from 975 s to 1,050 s, and the floorplan check and
+its failing case ended at 1,060 s. The table below sets the run against
+the CI run of 640c369.
+
+.. code-block:: text
+
+   Stage                         640c369 (s)   1403885 (s)
+   Synthesis                             273           202
+   Floorplan, taps, grid, swap           166           137
+   Global placement                      747           611
+   Scan stitching                         21            20
+   Early run and floorplan check         108            86
+   Total                               1,334         1,061
+
+7 Not checked
 =============
 
-- A full ``.ci/run`` was not run on this change, so the expected total is
-  a sum of stage runs, and it stays under 20 minutes by a small margin.
+- One clean-clone ``.ci/run`` was measured, on a shared machine. The
+  margin under 20 minutes (139 s) depends on the machine's load, as the
+  spread of global placement between 492 s and 747 s at 12 threads shows.
 - No stage was run above four threads. Five to eight threads for CI may
   gain a little on global placement, and were not tried.
-- The early run at ``-j 6`` and the synthesis time with the new order are
-  not measured.
 - The load on the machine during the CI run of 640c369 is not known.

@@ -281,14 +281,14 @@ The status of the covering tests is listed below.
    bench runs (workload to resets_both)          written, pass on the RTL
    transposer, sum-store and lane assertions     written, silent on every bench run
    FIFO unit test                                written, passed 100 seeds, 8 in CI
-   bench on the netlist (gatesim)                pass, fifth full run
+   bench on the netlist (gatesim)                pass, sixth full run
    four-state reset simulation                   written, passes on the RTL
    CI floorplan check, signoff run --early       written, pass on the placed design
-   sign-off IR check with edge sources           pass, fifth full run (2.51%)
-   grid share script, grid datasheet             pass, fifth full run (33.8% on M7)
-   routed timing of the sum-store read           setup and slew met, fifth full run
-   model check, early and late libraries         SIXTH_MODEL
-   ECO wire comparison                           SIXTH_WIRES
-   ECO port registers against the sign-off       SIXTH_PORTS
+   sign-off IR check with edge sources           pass, sixth full run (2.51%)
+   grid share script, grid datasheet             pass, sixth full run (33.8% on M7)
+   routed timing of the sum-store read           setup and slew met, sixth full run
+   model check, early and late libraries         pass at every group, mode and corner, sixth full run
+   ECO wire comparison                           pass, 0 held nets changed, sixth full run
+   ECO port registers against the sign-off       114 and 1054, equal, sixth full run
 
 A row stays open until every test named in it passes.

@@ -22,8 +22,9 @@ Port behaviour and packet formats are given in the Stresa-MFNR interface
 specification, and the design in the Stresa-MFNR burst merge specification.
 This datasheet gives what the chip must connect and time. Its figures were
 read from the views that ``make handoff`` built from the final database of
-the fifth full run, the release run, unless a figure names another run. That
-database equals the fourth full run's byte for byte.
+the sixth full run, the release 1.1 run, unless a figure names another run.
+That run's databases up to detailed routing equal the fifth full run's
+(release 1.0) byte for byte, and only the ECO's cells and nets differ.
 
 2 Ports
 =======
@@ -75,15 +76,15 @@ clocks are listed below.
 
 The insertion delay from each clock port to the block's registers is part
 of the Liberty models (min_clock_tree_path and max_clock_tree_path on the
-clock pins). The values in the func models of the release run are listed
+clock pins). The values in the func models of the release 1.1 run are listed
 below, rise edge, in ps. They are the model writer's own trace of the tree
 at nominal delay, from constraints without a driving cell on the clock
-ports, and read lower than the block's own clock tree figures (272.9 to
-340.7 ps at SS from the core_clk port). The block's figures carry the SDC's
+ports, and read lower than the block's own clock tree figures (272.8 to
+340.3 ps at SS from the core_clk port). The block's figures carry the SDC's
 BUFx2_ASAP7_75t_L driving cell on the clock port and the 5% late derate.
-With the release run's netlist and SPEF at SS, the latest core_clk sink
+With the fifth full run's netlist and SPEF at SS, the latest core_clk sink
 read 340.7 ps with the func SDC and 288.0 ps with the driving cell taken
-out, which is the model's 274.3 ps times 1.05. The driving cell thus
+out, which is that run's model figure of 274.3 ps times 1.05. The driving cell thus
 accounts for about 53 ps and the derate for the rest. These two arcs serve
 the chip's latency and skew reports only. OpenSTA adds neither to the
 model's check and clock-to-output arcs, which count from the clock pin and
@@ -92,9 +93,9 @@ already hold the tree (section 10).
 .. code-block:: text
 
    Corner   core_clk min   core_clk max   fab_clk min   fab_clk max
-   SS       200.0          274.3          112.2         133.2
-   TT       157.9          216.4          87.4          104.8
-   FF       132.9          186.1          74.2          90.4
+   SS       199.6          273.7          112.2         133.0
+   TT       157.6          215.9          87.1          104.7
+   FF       132.9          185.6          73.7          90.3
 
 The chip's tree must deliver each clock to its port so that the chip's
 registers on the block's ports are clocked at the block's mean arrival. The
@@ -342,7 +343,7 @@ model-check-fault`` shows it failing on a late clock-to-output arc made
 40 ps faster. The results are kept in the run record "Model check of the
 Liberty views".
 
-The release run's views passed at every group, mode and corner. The range
+The release 1.1 views passed at every group, mode and corner. The range
 of the model's slack less the netlist's over the seven port groups is
 listed below, in ps, with the widest transition difference. The input
 capacitances agreed to 0.001 fF.
@@ -350,14 +351,14 @@ capacitances agreed to 0.001 fF.
 .. code-block:: text
 
    Mode   Corner   Setup           Hold            Transition
-   func   SS       0.0 to +0.4     -0.1 to 0.0     -1.2
-   func   TT       0.0 to +0.1     -0.1 to 0.0     -0.8
-   func   FF       -0.1 to +0.1    0.0             -0.7
-   shift  SS       0.0 to +0.4     -0.1 to 0.0     -1.2
-   shift  FF       -0.1 to +0.1    0.0             -0.7
+   func   SS       0.0 to +0.2     0.0             -1.1
+   func   TT       0.0 to +0.1     0.0             -0.8
+   func   FF       0.0 to +0.1     0.0             -0.6
+   shift  SS       0.0 to +0.2     0.0             -1.1
+   shift  FF       0.0 to +0.1     0.0             -0.6
 
 No port group therefore needs flat timing at the chip. The largest
-optimism, +0.4 ps on scan_output setup at SS, comes from the interpolation
+optimism, +0.2 ps on stream_output setup at SS, comes from the interpolation
 of the load table at the context's 4 fF and lies inside the 5 ps that the
 check allows. The reset ports have no hold check in func mode, in the
 netlist and in the models alike.
@@ -376,8 +377,8 @@ way that the models do not show. The model check compares the outputs at
 the sign-off's 4 fF only. The other points of each load table were
 measured in the same way but are not compared.
 
-The release run passed sign-off with setup +79.3 ps at SS and hold +6.7 ps
-at FF inside the block. Hold inside the block is that thin, so a flat chip
+The release 1.1 run passed sign-off with setup +77.5 ps at SS and hold
++7.1 ps at FF inside the block. Hold inside the block is that thin, so a flat chip
 timing run should include the block's internal hold paths as well.
 
 12 Seven-layer stack

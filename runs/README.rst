@@ -40,13 +40,16 @@ the rules that stock blocks keep clean.
    full run 4, first ECO        sign-off          +76.9       0            +6.3  0         0    13,829 um2  fourth_full_run.rst
    full run 4, port clock ECO   sign-off (PASS)   +79.3       0            +6.7  0         0    13,829 um2  fourth_full_run.rst
    full run 5, clean checkout   sign-off (PASS)   +79.3       0            +6.7  0         0    13,829 um2  fifth_full_run.rst
+   ECO, wire paths held         sign-off groups   +77.5       0            +7.1  0         4    -           eco_routing.rst
+   ECO, patches held too        sign-off groups   -           -            -     0         0    -           eco_routing.rst
+   full run 6, clean checkout   sign-off (PASS)   +77.5       0            +7.1  0         0    13,829 um2  sixth_full_run.rst
 
 The platform derivation and the outline are recorded in
 platform_seven_layers.rst and synthesis_outline.rst. The placed layout
 picture is placed_layout.png, of the third full run, and the routed one
-routed_layout.png, of the fifth full run's final database (equal to the
-fourth's), both drawn by ``make layout-picture`` (``PICTURE_ODB`` and
-``PICTURE_PNG`` select the database and the file), with cells coloured by
+routed_layout.png, of the sixth full run's final database, both drawn
+by ``make layout-picture`` (``PICTURE_ODB`` and ``PICTURE_PNG`` select the
+database and the file), with cells coloured by
 unit and the macros in dark grey. Clock tree experiments after full run 1
 are in clock_tree_balance.rst. The rtl check's register mismatches of both
 full runs are traced in register_comparison.rst. The grid sizing for the
@@ -55,4 +58,7 @@ and the routed hold-buffer ECO in hold_closure.rst, the comparison of the
 Liberty models with the routed netlist in model_check.rst, and the clock
 tree runs after the second run in clock_tree_structure.rst and
 clock_trunk.rst. The four mutants that the top bench cannot catch are
-traced in mutant_survivors.rst.
+traced in mutant_survivors.rst. The routed ECO that routes only its
+changed nets is recorded in eco_routing.rst, the CI time in ci_time.rst,
+and the table of the model check of the release 1.1 views in
+model_check.txt, which ``make model-check`` writes.

@@ -99,6 +99,22 @@ summarised below in ps from ``runs/model_check.txt``. Every group passed.
    shift  SS       0.0 to +0.4     -0.1 to 0.0     -1.2         0.000 fF
    shift  FF       -0.1 to +0.1    0.0             -0.7         0.000 fF
 
+The same commands then ran in the clone of the sixth full run, on the
+views that ``make handoff`` built from its final database, the release 1.1
+views. ``make -j3 model-check`` took 154 s and passed, and the committed
+``runs/model_check.txt`` is the table of that run. Its differences are
+summarised below in the same way, and ``make model-check-fault`` failed on
+the planted arc alone there too.
+
+.. code-block:: text
+
+   Mode   Corner   Setup           Hold            Transition   Capacitance
+   func   SS       0.0 to +0.2     0.0             -1.1         0.000 fF
+   func   TT       0.0 to +0.1     0.0             -0.8         0.000 fF
+   func   FF       0.0 to +0.1     0.0             -0.6         0.000 fF
+   shift  SS       0.0 to +0.2     0.0             -1.1         0.000 fF
+   shift  FF       0.0 to +0.1     0.0             -0.6         0.000 fF
+
 The reset ports have no hold check in func mode in any view. Their setup in
 func mode is the bound's slack, 456.69 ps at SS in the netlist and through
 the models.

@@ -296,7 +296,7 @@ model-check-fault: $(MODEL_CHECK_DIR)/netlist_func_SS.log $(MODEL_CHECK_DIR)/con
 own-checks: slvt-share slvt-share-fault grid-share grid-share-fault \
             reset-four-state reset-four-state-fault scan-shift scan-shift-fault \
             clock-tree-figures clock-tree-figures-fault gds-layers gds-layers-fault \
-            idle-power idle-power-fault eco-wires eco-wires-fault
+            idle-power idle-power-fault eco-wires eco-wires-fault spare-grid spare-grid-fault
 
 OPENROAD_PYTHON = openroad -python -no_splash -exit
 
@@ -353,6 +353,27 @@ idle-power-fault: $(IDLE_NETLIST) $(IDLE_ODB)
 	    test $$? -eq 1
 	grep -q '^FAIL idle power is 100.0% of full load' build/idle_power/fault/report.txt
 	! grep -q '^ERROR' build/idle_power/fault/report.txt
+
+# --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+
+.PHONY: spare-grid spare-grid-fault
+
+SPARE_GRID = $(OPENROAD_PYTHON) scripts/spare_grid.py
+
+spare-grid: $(FLOW_FINAL_ODB)
+	$(SPARE_GRID) $<
+
+# Spare group 0 moved 40 um east must leave cells of the south-west corner
+# out of reach, and fail on that alone.
+spare-grid-fault: $(FLOW_FINAL_ODB)
+	mkdir -p build/spare_grid
+	$(OPENROAD_PYTHON) tests/faults/moved_group.py $< build/spare_grid/moved_group.odb
+	status=0; $(SPARE_GRID) build/spare_grid/moved_group.odb > build/spare_grid/moved_group.log 2>&1 || status=$$?; \
+	    tail -n 8 build/spare_grid/moved_group.log; test $$status -eq 1
+	grep -q '^FAIL .* from the nearest group$$' build/spare_grid/moved_group.log
+	! grep '^FAIL' build/spare_grid/moved_group.log | grep -qv ' from the nearest group$$'
 
 # --------------------------------------------------------------------------
 # ECO wires

@@ -58,6 +58,10 @@ set_input_delay  {*}$fab_arrival -min 0   $tile_inputs
 set_output_delay {*}$fab_arrival -max 560 $tile_outputs
 set_output_delay {*}$fab_arrival -min 0   $tile_outputs
 
+# The fabric bridge samples tile_ready at the far end of its route across
+# the ISP, so the block's own edge is held well inside the cell limit.
+set_max_transition 80 $tile_outputs
+
 # ----------------------------------------------------------------------------
 # Output stream (core_clk)
 # ----------------------------------------------------------------------------
@@ -70,6 +74,9 @@ set_input_delay  {*}$core_arrival -max 360 $stream_inputs
 set_input_delay  {*}$core_arrival -min 0   $stream_inputs
 set_output_delay {*}$core_arrival -max 360 $stream_outputs
 set_output_delay {*}$core_arrival -min 0   $stream_outputs
+
+# The finishing block abuts, and its input pins take this edge directly.
+set_max_transition 80 $stream_outputs
 
 # ----------------------------------------------------------------------------
 # Scan and test controls
@@ -111,6 +118,9 @@ foreach port [get_ports scan_out[*]] {
   set_output_delay {*}[dict get $arrival $clock] -max [dict get $scan_budget $clock] $port
   set_output_delay {*}[dict get $arrival $clock] -min 0 $port
 }
+
+# scan_out goes to the chip's test multiplexers, at most 200 ps
+set_max_transition 200 [get_ports scan_out[*]]
 
 set test_controls [get_ports {scan_en test_mode}]
 

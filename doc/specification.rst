@@ -994,19 +994,87 @@ script exists yet.
 .. code-block:: text
 
    Script check                             Target                                   Script
-   scan shift simulation                    every chain shifts, allowing for the     not written
+   scan shift simulation                    every chain shifts, allowing for the     scripts/scan_shift.py
                                             SDFH inversion
-   four-state reset simulation (Icarus)     no control output unknown after reset,   not written
+   four-state reset simulation (Icarus)     no control output unknown after reset,   tests/reset/run_reset.sh
                                             through one tile
-   clock tree                               insertion delay and skew at every corner not written
+   clock tree                               insertion delay and skew at every corner scripts/clock_tree_figures.tcl
    threshold voltage share                  SLVT at most 25% of logic instances      scripts/slvt_share.py
-   idle power                               at most 15% of full load                 not written
+   idle power                               at most 15% of full load                 scripts/idle_power.py
    grid track share                         M6 and M7 straps at most 35% each        scripts/grid_share.py
-   upper layers                             no shape on M8, M9, V7 or V8 in the GDS  not written
+   upper layers                             no shape on M8, M9, V7 or V8 in the GDS  scripts/gds_layers.py
+   ECO wires                                every unchanged net keeps its wire       scripts/eco_wires.py
+   spare cells                              the rule of section 9.1                  scripts/spare_grid.py
    floorplan and scan, in CI                utilisation, keep-outs, pin sides, macro scripts/check_floorplan.py
                                             orientation, chains and routing layers
 
-Each written script fails on a bad input that the Makefile builds:
-``slvt-share-fault`` (the database before the threshold swap),
-``grid-share-fault`` (every M7 strap doubled) and ``floorplan-check-fault``
-(s_axis_tready moved to the east edge).
+Each script fails on a bad input that the Makefile builds, in the target of
+the same name with ``-fault`` appended: for example ``slvt-share-fault`` (a
+third of the logic swapped to SLVT), ``grid-share-fault`` (every M7 strap
+doubled), ``spare-grid-fault`` (one spare group moved 40 um) and
+``floorplan-check-fault`` (s_axis_tready moved to the east edge).
+
+9 Spare cells and metal-only changes
+====================================
+
+9.1 Spare cells
+---------------
+
+Groups of spare cells are placed over the standard-cell area after the scan
+swap and before global placement, and are fixed there, so the placer works
+around them. A fix after tape-out can then be made by connecting spares with
+metal alone, keeping every base layer of the released masks. The stage is
+``flow/spare_cells.tcl``.
+
+Each group holds the cells listed below. The mix follows the cell use of the
+release 1.1 netlist, whose commonest logic cells are inverters (10,381),
+XNOR2 (10,235), buffers (7,580), AO21 (7,539), NAND2 (6,415), AND2 (5,695),
+XOR2 (3,923) and NOR2 (3,682), with 12,914 SDFHx1 registers and 111 clock
+gates. The AOI and OAI gates give the inverting forms that a gate-level
+patch needs most often.
+
+.. code-block:: text
+
+   Kind     Cell                  Count   Kind     Cell                  Count
+   inv1     INVx1_ASAP7_75t_R     2       oai21    OAI21x1_ASAP7_75t_R   2
+   inv2     INVx2_ASAP7_75t_R     1       xor2     XOR2x1_ASAP7_75t_R    1
+   buf2     BUFx2_ASAP7_75t_R     1       xnor2    XNOR2x1_ASAP7_75t_R   1
+   buf4     BUFx4_ASAP7_75t_R     1       and2     AND2x2_ASAP7_75t_R    1
+   nand2    NAND2x1_ASAP7_75t_R   2       ao21     AO21x1_ASAP7_75t_R    1
+   nor2     NOR2x1_ASAP7_75t_R    2       dff      SDFHx1_ASAP7_75t_L    2
+   aoi21    AOI21x1_ASAP7_75t_R   2       icg      ICGx1_ASAP7_75t_L     1
+   tielo    TIELOx1_ASAP7_75t_R   2       tiehi    TIEHIx1_ASAP7_75t_R   1
+
+A group has 23 cells, 20 of them logic. Spares are regular threshold, and
+the register and clock gate are low threshold, like the design's own
+registers, so a spare never adds to the SLVT share and a spare register
+times like the register that it replaces or joins.
+
+The rule is as follows.
+
+- Count. About 1% of the block's logic instances are spares.
+- Grid. Group centres lie on a grid of 8 columns by 5 lines over the core
+  (about 35 um apart), and a point that falls under a macro or within its
+  2 um halo is dropped. Every free row site farther than 26 um from a
+  centre then gets a group of its own, which covers the channels between the
+  sum-store macros and the strips beside them. No placed logic cell lies
+  more than 30 um from a group centre, and every unit's region holds a
+  group.
+- Ties. Every input of a group is tied low through one of the group's two
+  TIELO cells, at most 23 pins each, so no input floats and no tie net
+  breaks the flow's fanout limit of 32. The TIEHI cell's output is left
+  open for a patch that needs a constant 1. Outputs of spares are open.
+- Clocks. The spare registers' CLK, D, SE and SI and the spare clock gate's
+  CLK, ENA and SE are tied low, so no spare toggles, none loads the clock
+  tree, and none is timed.
+- Scan. Spare registers are left off the scan chains. A register connected
+  by a patch is then outside scan, which the patch's record must state.
+- Protection. Spares and their tie nets are dont_touch, so no resizing,
+  buffering, threshold swap, hold repair or dead-logic removal touches
+  them, and they keep their place through every legalisation.
+
+``scripts/spare_grid.py`` (``make spare-grid``) checks the rule on the final
+database: the share, each group's contents and ties, open outputs, fixed
+placement and dont_touch, no spare under a macro or its halo, the distance
+from every placed logic cell to its nearest group, and a group in every
+unit's region.

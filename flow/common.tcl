@@ -39,9 +39,10 @@ proc port_net {name} {
   return $net
 }
 
+# Spare tie cells are dont_touch and stay, loaded or not.
 proc remove_idle_ties {} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} {
+    if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
       continue
     }
     foreach iterm [$inst getITerms] {

@@ -67,6 +67,12 @@ export CORE_MARGIN             = 1.08
 export CHANNEL_WIDTH           = 14.0
 export MACRO_HALO              = 2.0
 
+# Spare-cell groups: grid pitch, the farthest a placed cell may lie from a
+# group, and the row length that one group fills before the next row
+export SPARE_PITCH             = 40.0
+export SPARE_REACH             = 30.0
+export SPARE_ROW_LENGTH        = 5.0
+
 export PORTS_WEST              = s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tready fab_clk fab_rst_n
 export PORTS_EAST              = m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*] m_axis_tready
 export PORTS_SOUTH             = core_clk core_rst_n scan_en test_mode scan_in[*] scan_out[*]

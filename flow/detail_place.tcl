@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 
 # Every port meets a buffer or inverter, so that its load and drive are those
 # of one known cell. Stitching joins the scan ports straight to flops, and
-# buffer_ports skips inputs under case analysis, so each bare port gets a
+# buffer_ports skips inputs under case analysis, so each bare input gets a
 # buffer here by name. Clock ports keep their root gates.
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -38,38 +38,69 @@ proc bare_port {port} {
   return 0
 }
 
+# Every output gets a driver of its own at its pin, sized for the receiving
+# side, so the port's transition is that of one short wire. An output driven
+# from deep inside the block (scan_out from its chain's last flop, the stream
+# from the drain) otherwise switches at the end of a long wire.
+set output_drivers {
+  m_axis_*      BUFx4_ASAP7_75t_R
+  s_axis_tready BUFx4_ASAP7_75t_R
+  scan_out*     BUFx2_ASAP7_75t_R
+}
+
+proc output_driver {name} {
+  foreach {pattern master} $::output_drivers {
+    if {[string match $pattern $name]} {
+      return $master
+    }
+  }
+  error "no driver size for output $name"
+}
+
+# Inside the core, at the pin
+proc pin_site {port master} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box  [$port getBBox]
+  set x    [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+  set y    [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
+  list [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+       [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+}
+
 # insert_buffer on an output net would put the buffer ahead of the net's
 # other loads as well, so an output's buffer is wired by hand and drives the
 # port alone.
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set port_buffers  0
+set port_buffers {}
 foreach port [$block getBTerms] {
-  if {[$port getName] in $clock_ports || ![bare_port $port]} {
+  set net [$port getNet]
+  if {[$port getName] in $clock_ports || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     continue
   }
   set name [regsub -all {[^A-Za-z0-9]+} [$port getName] _]
-  set net  [$port getNet]
   if {[$port getIoType] eq "INPUT"} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
-      -buffer_name port_buffer_$name -net_name ${name}_buffered
-  } else {
-    # The core side gives up the port's name, since the netlist writer
-    # takes a net of that name for the port itself.
-    set port_name [$net getName]
-    $net rename ${name}_core
-    set buffer   [odb::dbInst_create $block $buffer_master port_buffer_$name]
-    set port_net [odb::dbNet_create $block $port_name]
-    lassign [[lindex [$net getITerms] 0] getAvgXY] found x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    $port disconnect
-    $port connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    if {[bare_port $port]} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+        -buffer_name port_buffer_$name -net_name ${name}_buffered
+    }
+    continue
   }
-  incr port_buffers
+
+  # The core side gives up the port's name, since the netlist writer takes a
+  # net of that name for the port itself.
+  set master    [[ord::get_db] findMaster [output_driver [$port getName]]]
+  set port_name [$net getName]
+  $net rename ${name}_core
+  set buffer   [odb::dbInst_create $block $master port_buffer_$name]
+  set port_net [odb::dbNet_create $block $port_name]
+  $buffer setLocation {*}[pin_site $port $master]
+  $buffer setPlacementStatus PLACED
+  $port disconnect
+  $port connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  lappend port_buffers $buffer
 }
-puts "port buffers: $port_buffers"
+puts "output port buffers: [llength $port_buffers]"
 
 # ----------------------------------------------------------------------------
 # Repair and legalisation
@@ -80,9 +111,9 @@ repair_design
 global_connect
 
 # The sum-store select cells were held FIRM through global placement beside
-# their macro pins, and are legalised with the rest.
+# their macro pins, and are legalised with the rest. Spare cells stay fixed.
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] eq "CORE"} {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] eq "CORE" && ![$inst isDoNotTouch]} {
     $inst setPlacementStatus PLACED
   }
 }
@@ -90,6 +121,13 @@ foreach inst [$block getInsts] {
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Output buffers stay where they are legalised, at their pins, and keep
+# their size through every later repair.
+foreach buffer $port_buffers {
+  $buffer setPlacementStatus FIRM
+  $buffer setDoNotTouch 1
+}
 
 report_design_area
 write_stage $::env(STAGE_OUTPUT)

@@ -99,7 +99,10 @@ $(FLOW_BUILD)/4_pdn.odb: $(FLOW_BUILD)/3_taps.odb $(FLOW_COMMON) $(call flow_sta
 $(FLOW_BUILD)/5_scan_swap.odb: $(FLOW_BUILD)/4_pdn.odb $(FLOW_COMMON) $(call flow_stamps,flow/scan_swap.tcl)
 	$(call flow_stage,scan_swap,5_scan_swap,$<,$@)
 
-$(FLOW_BUILD)/6_global_place.odb: $(FLOW_BUILD)/5_scan_swap.odb $(FLOW_COMMON) $(call flow_stamps,flow/global_place.tcl)
+$(FLOW_BUILD)/5_1_spare_cells.odb: $(FLOW_BUILD)/5_scan_swap.odb $(FLOW_COMMON) $(call flow_stamps,flow/spare_cells.tcl)
+	$(call flow_stage,spare_cells,5_1_spare_cells,$<,$@)
+
+$(FLOW_BUILD)/6_global_place.odb: $(FLOW_BUILD)/5_1_spare_cells.odb $(FLOW_COMMON) $(call flow_stamps,flow/global_place.tcl)
 	$(call flow_stage,global_place,6_global_place,$<,$@)
 
 $(FLOW_BUILD)/7_scan_stitch.odb: $(FLOW_BUILD)/6_global_place.odb $(FLOW_COMMON) $(call flow_stamps,flow/scan_stitch.tcl)
@@ -144,7 +147,7 @@ $(FLOW_FINAL_GDS): $(FLOW_FINAL_ODB)
 	cp $(FLOW_ORFS_OUT)/6_final.gds $@
 
 .PHONY: flow-platform flow-synth flow-floorplan flow-taps flow-pdn flow-scan-swap \
-        flow-global-place flow-scan-stitch flow-place flow-vt-recover flow-cts \
+        flow-spare-cells flow-global-place flow-scan-stitch flow-place flow-vt-recover flow-cts \
         flow-global-route flow-detail-route flow-eco flow-final flow-outline flow-ci \
         floorplan-check floorplan-check-fault
 
@@ -154,6 +157,7 @@ flow-floorplan:    $(FLOW_BUILD)/2_floorplan.odb
 flow-taps:         $(FLOW_BUILD)/3_taps.odb
 flow-pdn:          $(FLOW_BUILD)/4_pdn.odb
 flow-scan-swap:    $(FLOW_BUILD)/5_scan_swap.odb
+flow-spare-cells:  $(FLOW_BUILD)/5_1_spare_cells.odb
 flow-global-place: $(FLOW_BUILD)/6_global_place.odb
 flow-scan-stitch:  $(FLOW_BUILD)/7_scan_stitch.odb
 flow-place:        $(FLOW_DETAIL_ODB)

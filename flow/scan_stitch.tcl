@@ -26,7 +26,7 @@ proc output_net {inst} {
 
 set flops [dict create core_clk {} fab_clk {}]
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set clocks [get_property [get_pins [$inst getName]/CLK] clocks]

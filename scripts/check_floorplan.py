@@ -230,7 +230,8 @@ def check_supply_pins(block, failures, figures):
 
 def check_chains(block, settings, failures, figures):
     chains = int(settings["SCAN_CHAINS"])
-    flops = {inst.getName() for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())}
+    flops = {inst.getName() for inst in block.getInsts()
+             if SCAN_FLOP.match(inst.getMaster().getName()) and not inst.getName().startswith("spare_")}
     visited = set()
     found = 0
     lengths = []

@@ -460,5 +460,98 @@ scan-shift-fault: $(SCAN_NETLIST) $(SCAN_CHAINS_TSV) $(SCAN_ORDER_TSV) $(FLOW_PL
 	grep -Eq '^chain +3 .* FAIL ' $(SCAN_BUILD)/broken_chain.log
 	grep -q '^scan shift: FAIL, 1 of ' $(SCAN_BUILD)/broken_chain.log
 
+# --------------------------------------------------------------------------
+# Metal-only ECO drill
+# --------------------------------------------------------------------------
+
+# The drill patches a copy of the tree and never the tree itself. The copy
+# drives m_axis_tuser[11] with the tile parity, and its own generator writes
+# its cases. design_json.py gives the sign-off three descriptions of it.
+DRILL_BUILD   := build/drill
+DRILL_SOURCE  := $(DRILL_BUILD)/src
+DRILL_PATCH   := eco/drill/tile_parity.patch
+DRILL_CONFIG  := signoff/stresa_mfnr_drill.toml
+DRILL_TREE    := rtl model tests tb doc design.json
+DRILL_DESIGNS := $(DRILL_SOURCE)/drill.json $(DRILL_SOURCE)/released_cases.json $(DRILL_SOURCE)/released_rtl.json
+DRILL_THREADS ?= 3
+DRILL_DESIGN   = $(PYTHON) eco/drill/design_json.py $(DRILL_SOURCE)
+
+.PHONY: drill-source drill-bench drill-bench-released drill-bench-released-rtl drill-bit11-fault \
+        drill-synth drill-power-sources drill-power-sources-check
+
+drill-source: $(DRILL_DESIGNS)
+
+$(DRILL_DESIGNS) &: $(DRILL_PATCH) eco/drill/design_json.py $(shell git ls-files $(DRILL_TREE))
+	rm -rf $(DRILL_SOURCE) && mkdir -p $(DRILL_SOURCE)
+	git archive HEAD $(DRILL_TREE) | tar -x -C $(DRILL_SOURCE)
+	patch -d $(DRILL_SOURCE) -p1 --no-backup-if-mismatch --quiet < $(DRILL_PATCH)
+	rm -rf $(DRILL_SOURCE)/tests/cases
+	$(PYTHON) $(DRILL_SOURCE)/tests/gen_cases.py --out $(DRILL_SOURCE)/tests/cases
+	cd $(DRILL_SOURCE) && $(PYTHON) -m unittest model/test_mfnr_model.py
+	$(DRILL_DESIGN) $(DRILL_SOURCE)/drill.json
+	$(DRILL_DESIGN) $(DRILL_SOURCE)/released_cases.json --cases tests/cases
+	$(DRILL_DESIGN) $(DRILL_SOURCE)/released_rtl.json --rtl .
+
+drill-bench: $(DRILL_DESIGNS)
+	signoff run $(DRILL_CONFIG) -j $(DRILL_THREADS) --only design,bench --out build/signoff/drill_bench
+
+# The drill's RTL against the released cases must fail, and on bit 11 of
+# m_axis_tuser alone, so the change is seen at the ports. The released RTL
+# against the drill's cases must fail in the same way.
+DRILL_CROSS = status=0; signoff run $(DRILL_CONFIG) -D design=$(1) -j $(DRILL_THREADS) --only bench \
+              --out build/signoff/drill_$(1) > $(DRILL_BUILD)/$(1).log 2>&1 || status=$$?; \
+              tail -n 1 $(DRILL_BUILD)/$(1).log; test $$status -eq 1 && \
+              grep -q '^SIGNOFF FAIL' $(DRILL_BUILD)/$(1).log && \
+              $(PYTHON) eco/drill/bit11_only.py build/signoff/drill_$(1)/bench
+
+drill-bench-released: $(DRILL_DESIGNS)
+	$(call DRILL_CROSS,released_cases)
+
+drill-bench-released-rtl: $(DRILL_DESIGNS)
+	$(call DRILL_CROSS,released_rtl)
+
+# The bit 11 check must reject a run that passed, and a failing run whose
+# first mismatch is in the slot bits as well.
+DRILL_FAULT := $(DRILL_BUILD)/bit11_fault
+
+drill-bit11-fault: drill-bench drill-bench-released
+	rm -rf $(DRILL_FAULT) && mkdir -p $(DRILL_FAULT)
+	cp 'build/signoff/drill_bench/bench/run.test=workload.log' $(DRILL_FAULT)/run.passed.log
+	sed -E '0,/^ERROR /s/(, got .*\(tuser [0-9a-f]{3})[0-9a-f]/\1f/' \
+	    'build/signoff/drill_released_cases/bench/run.test=workload.log' > $(DRILL_FAULT)/run.slot.log
+	! cmp -s 'build/signoff/drill_released_cases/bench/run.test=workload.log' $(DRILL_FAULT)/run.slot.log
+	status=0; $(PYTHON) eco/drill/bit11_only.py $(DRILL_FAULT) > $(DRILL_FAULT)/check.log || status=$$?; \
+	    cat $(DRILL_FAULT)/check.log; test $$status -eq 1
+	grep -Eq '^passed +0 +0 +FAIL the run did not fail$$' $(DRILL_FAULT)/check.log
+	grep -Eq '^slot +19 +1 +FAIL other errors$$' $(DRILL_FAULT)/check.log
+
+# The product's synthesis stage on the drill's RTL, in a work folder of its
+# own, so build/flow is never touched.
+DRILL_WORK := $(abspath $(DRILL_BUILD))/orfs
+DRILL_RTL  := $(FLOW_RTL:$(FLOW_ROOT)/rtl/%=$(abspath $(DRILL_SOURCE))/rtl/%)
+DRILL_ORFS  = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
+              DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=$(DRILL_THREADS) WORK_HOME=$(DRILL_WORK) \
+              VERILOG_FILES='$(filter %/mfnr_pkg.sv,$(DRILL_RTL)) $(filter-out %/mfnr_pkg.sv,$(DRILL_RTL))'
+
+drill-synth: $(DRILL_BUILD)/1_synth.v
+
+$(DRILL_BUILD)/1_synth.v: $(DRILL_SOURCE)/drill.json $(FLOW_PLATFORM) \
+                          $(call flow_stamps,flow/config.mk flow/synth.tcl)
+	rm -rf $(DRILL_WORK)
+	start=$$(date +%s); $(DRILL_ORFS) do-yosys-canonicalize do-yosys && \
+	    echo "drill synthesis: $$(( $$(date +%s) - start )) s"
+	cp $(DRILL_WORK)/results/asap7/stresa_mfnr/base/1_2_yosys.v $@
+
+# The drill's feed points come from the release grid, which a metal-only
+# change keeps, by the same generator as the product's.
+drill-power-sources: $(PDN_ODB)
+	$(OPENROAD_PYTHON) scripts/power_sources.py $< $(DRILL_CONFIG)
+
+drill-power-sources-check: $(PDN_ODB)
+	mkdir -p $(DRILL_BUILD)
+	cp $(DRILL_CONFIG) $(DRILL_BUILD)/power_sources.toml
+	$(OPENROAD_PYTHON) scripts/power_sources.py $< $(DRILL_BUILD)/power_sources.toml
+	diff $(DRILL_CONFIG) $(DRILL_BUILD)/power_sources.toml
+
 clean:
 	rm -rf build/*

@@ -492,7 +492,7 @@ $(DRILL_DESIGNS) &: $(DRILL_PATCH) eco/drill/design_json.py $(shell git ls-files
 	$(DRILL_DESIGN) $(DRILL_SOURCE)/released_cases.json --cases tests/cases
 	$(DRILL_DESIGN) $(DRILL_SOURCE)/released_rtl.json --rtl .
 
-drill-bench: $(DRILL_DESIGNS)
+drill-bench: $(DRILL_DESIGNS) flow-platform
 	signoff run $(DRILL_CONFIG) -j $(DRILL_THREADS) --only design,bench --out build/signoff/drill_bench
 
 # The drill's RTL against the released cases must fail, and on bit 11 of
@@ -504,10 +504,10 @@ DRILL_CROSS = status=0; signoff run $(DRILL_CONFIG) -D design=$(1) -j $(DRILL_TH
               grep -q '^SIGNOFF FAIL' $(DRILL_BUILD)/$(1).log && \
               $(PYTHON) eco/drill/bit11_only.py build/signoff/drill_$(1)/bench
 
-drill-bench-released: $(DRILL_DESIGNS)
+drill-bench-released: $(DRILL_DESIGNS) flow-platform
 	$(call DRILL_CROSS,released_cases)
 
-drill-bench-released-rtl: $(DRILL_DESIGNS)
+drill-bench-released-rtl: $(DRILL_DESIGNS) flow-platform
 	$(call DRILL_CROSS,released_rtl)
 
 # The bit 11 check must reject a run that passed, and a failing run whose

@@ -477,7 +477,8 @@ DRILL_THREADS ?= 3
 DRILL_DESIGN   = $(PYTHON) eco/drill/design_json.py $(DRILL_SOURCE)
 
 .PHONY: drill-source drill-bench drill-bench-released drill-bench-released-rtl drill-bit11-fault \
-        drill-synth drill-power-sources drill-power-sources-check
+        drill-reset-four-state drill-reset-four-state-fault drill-synth drill-power-sources \
+        drill-power-sources-check
 
 drill-source: $(DRILL_DESIGNS)
 
@@ -524,6 +525,21 @@ drill-bit11-fault: drill-bench drill-bench-released
 	    cat $(DRILL_FAULT)/check.log; test $$status -eq 1
 	grep -Eq '^passed +0 +0 +FAIL the run did not fail$$' $(DRILL_FAULT)/check.log
 	grep -Eq '^slot +19 +1 +FAIL other errors$$' $(DRILL_FAULT)/check.log
+
+# The four-state reset simulation with the drill's drain. Without its reset,
+# tile_parity leaves m_axis_tuser unknown, which the run must report.
+DRILL_RESET := $(DRILL_BUILD)/reset_sim
+
+drill-reset-four-state: $(DRILL_DESIGNS)
+	tests/reset/run_reset.sh $(DRILL_RESET)/rtl $(DRILL_SOURCE)/rtl/mfnr_drain.sv
+
+drill-reset-four-state-fault: $(DRILL_DESIGNS)
+	mkdir -p $(DRILL_RESET)/fault_rtl
+	sed "/tile_parity <= 1'b0;/s/1'b0/tile_parity/" $(DRILL_SOURCE)/rtl/mfnr_drain.sv \
+	    > $(DRILL_RESET)/fault_rtl/mfnr_drain.sv
+	! cmp -s $(DRILL_SOURCE)/rtl/mfnr_drain.sv $(DRILL_RESET)/fault_rtl/mfnr_drain.sv
+	tests/reset/run_reset.sh $(DRILL_RESET)/fault $(DRILL_RESET)/fault_rtl/mfnr_drain.sv; test $$? -eq 1
+	grep -qE '^m_axis_tuser +[1-9]' $(DRILL_RESET)/fault/run.log
 
 # The product's synthesis stage on the drill's RTL, in a work folder of its
 # own, so build/flow is never touched.

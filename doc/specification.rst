@@ -1066,6 +1066,8 @@ The drill is built by the targets below. Each works on its own copy under
                                fail on bit 11 of m_axis_tuser alone
    drill-bench-released-rtl    the released RTL against the drill's cases, judged the same way
    drill-bit11-fault           the bit 11 check rejecting a passing run and a slot mismatch
+   drill-reset-four-state      the four-state reset simulation with the drill's drain, and its
+                               failing case (-fault) in which tile_parity has no reset
    drill-synth                 the product's synthesis stage on the drill RTL, written to
                                build/drill/1_synth.v
    drill-power-sources-check   the feed points of the drill configuration equal to those of the

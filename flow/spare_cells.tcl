@@ -175,7 +175,7 @@ proc rows_near {y} {
   foreach row $::rows {
     lappend keyed [list [expr {abs([[$row getBBox] yMin] - $y)}] [[$row getBBox] yMin] $row]
   }
-  lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
 }
 
 # Next free site span of the given width in the row, from x onwards

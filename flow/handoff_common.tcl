@@ -113,3 +113,36 @@ proc update_arrivals {} {
   sta::worst_slack_cmd max
   sta::worst_slack_cmd min
 }
+
+# Earliest and latest clock arrival at the sinks of every clock, as
+# report_clock_latency gives them, by clock, edge at the source, edge at
+# the sinks and side
+proc clock_latencies {} {
+  sta::redirect_string_begin
+  report_clock_latency -include_internal_latency -digits 4
+  set text [sta::redirect_string_end]
+  set found {}
+  set clock ""
+  set edges ""
+  foreach line [split $text \n] {
+    if {[regexp {^Clock (\S+)$} $line -> clock]} continue
+    if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+      set edges [list $from $to]
+      continue
+    }
+    if {[regexp {^\s*([-\d.]+)\s+([-\d.]+) latency$} $line -> early late]} {
+      if {$clock eq "" || $edges eq ""} {
+        error "unread clock latency report:\n$text"
+      }
+      dict set found $clock {*}$edges min $early
+      dict set found $clock {*}$edges max $late
+      set edges ""
+    }
+  }
+  foreach clock [all_clocks] {
+    if {![dict exists $found [get_name $clock]]} {
+      error "no latency of [get_name $clock] in the clock latency report:\n$text"
+    }
+  }
+  return $found
+}

@@ -16,21 +16,30 @@ read_block_spef $handoff/stresa_mfnr_$corner.spef
 
 # The writer's arcs are nominal, since it sets the derates aside, and each
 # output has one arc, from its latest path. The arcs are measured here with
-# the block's derates on both path sides, every port driven as the sign-off
-# drives it and given a delay of 0 from its own clock.
+# the block's derates on both path sides, and every port given a delay of 0
+# from its own clock. The clock ports are driven as the sign-off drives
+# them. The data inputs take an ideal edge of each transition of the check
+# axis first, and the sign-off's driver after that.
 read_sdc $work/stresa_mfnr_$mode.sdc
 set commands [sdc_commands $handoff/stresa_mfnr_$mode.sdc]
-foreach command $commands {
-  if {[string match "set_driving_cell *" $command]} {
-    eval $command
-  }
-}
 set clocks [port_clocks $commands]
 dict for {port entry} $clocks {
   lassign $entry direction clock
   set_${direction}_delay 0 -clock [get_clocks $clock] [get_ports $port]
 }
-update_arrivals
+set inputs [lsort [lmap {port entry} $clocks {
+  expr {[lindex $entry 0] eq "input" ? $port : [continue]}
+}]]
+
+proc drive_ports {commands skip} {
+  foreach command $commands {
+    if {[regexp {^set_driving_cell .*\[get_ports \{([^\}]+)\}\]$} $command -> port]
+        && [lsearch -exact $skip $port] < 0} {
+      eval $command
+    }
+  }
+}
+drive_ports $commands $inputs
 
 # Every arc counts from the edge at the model's pin, so the drive delay that
 # the model's own context gives each pin is taken out.
@@ -61,24 +70,44 @@ set through {}
 # Setup and hold at the inputs
 # ----------------------------------------------------------------------------
 
+# The transition axis is the kit's own constraint index, which ends at the
+# kit's max_transition.
+set kit [open [lindex [glob $handoff/liberty/asap7sc7p5t_SEQ_RVT_${corner}_nldm_*.lib] 0]]
+set text [read $kit]
+close $kit
+if {![regexp {lu_table_template \(constraint_template_\w+\) \{[^\}]*?index_1 \("([^"]+)"\)} $text -> values]
+    || ![regexp {default_max_transition : ([\d.]+);} $text -> limit]} {
+  error "no constraint index or max_transition in the kit's sequential library"
+}
+set transitions [lmap value [split $values ,] {string trim $value}]
+if {[lindex $transitions end] != $limit} {
+  error "the kit's constraint index ends at [lindex $transitions end], its max_transition is $limit"
+}
+
 # Each capture clock has its own arc, as in the writer's model. A path
 # bounded by set_max_delay -ignore_clock_latency ends on its bound
 # and the register's setup time, with no clock latency, so the reset ports'
-# arcs carry the bound's own figure.
-dict for {port entry} $clocks {
-  lassign $entry direction clock
-  if {$direction ne "input"} continue
-  foreach edge {rise fall} {
-    foreach side {max min} {
+# arcs carry the bound's own figure. The data edge starts at the port at 0.
+for {set point 0} {$point < [llength $transitions]} {incr point} {
+  set transition [lindex $transitions $point]
+  set_input_transition $transition [get_ports $inputs]
+  update_arrivals
+  foreach port $inputs {
+    foreach edge {rise fall} {
+      set slew [get_property [get_ports $port] slew_max_$edge]
+      if {abs($slew - $transition) > 0.01} {
+        error "$port reads a $edge transition of $slew ps, set at $transition ps"
+      }
       set worst {}
-      foreach end [find_timing_paths -${edge}_from [get_ports $port] -path_delay $side \
+      foreach end [find_timing_paths -${edge}_from [get_ports $port] -path_delay min_max \
                      -group_path_count 1 -endpoint_path_count 1] {
         if {[$end is_unconstrained]} continue
         if {[$end is_output_delay]} {
           dict set through $port [get_full_name [$end pin]] 1
           continue
         }
-        set data [expr {[ps [$end data_arrival_time]] - [drive $port $edge $side]}]
+        set side [$end min_max]
+        set data [ps [$end data_arrival_time]]
         set margin [ps [$end margin]]
         set capture [sta::get_name [$end target_clk]]
         if {[$end is_path_delay]} {
@@ -88,13 +117,54 @@ dict for {port entry} $clocks {
           set latency [expr {[ps [$end target_clk_delay]] - [drive $capture rise $late]}]
           set value [expr {$side eq "max" ? $data - $latency + $margin : $latency - $data + $margin}]
         }
-        if {![dict exists $worst $capture] || $value > [dict get $worst $capture]} {
-          dict set worst $capture $value
+        set check [expr {$side eq "max" ? "setup" : "hold"}]
+        if {![dict exists $worst $check $capture] || $value > [dict get $worst $check $capture]} {
+          dict set worst $check $capture $value
         }
       }
-      set check [expr {$side eq "max" ? "setup" : "hold"}]
-      dict for {capture value} $worst {
-        puts $out [join [list check $port $edge $check $capture [format %.4f $value]] \t]
+      dict for {check ends} $worst {
+        dict for {capture value} $ends {
+          puts $out [join [list check $port $edge $check $capture $point $transition [format %.4f $value]] \t]
+        }
+      }
+    }
+  }
+}
+
+# The later sections drive every port as the sign-off does. A driving cell
+# takes precedence over the transitions set above.
+drive_ports $commands {}
+update_arrivals
+
+# ----------------------------------------------------------------------------
+# Clock insertion
+# ----------------------------------------------------------------------------
+
+# The earliest and the latest arrival at the sinks of each clock, as the
+# writer's clock tree arcs take them, from the edge at the model's pin. The
+# drive delay of a fall edge counts from the clock's own fall.
+set sources {}
+foreach command $commands {
+  if {[regexp {^create_clock -name (\w+) -period ([\d.]+) (?:-waveform \{([\d.]+) ([\d.]+)\} )?\[get_ports \{(\w+)\}\]$} \
+         $command -> clock period rise fall port]} {
+    if {$rise eq ""} {
+      set rise 0
+      set fall [expr {$period / 2.0}]
+    }
+    dict set sources $clock [list $port $rise $fall]
+  }
+}
+dict for {clock edges} [clock_latencies] {
+  if {![dict exists $sources $clock]} {
+    error "clock $clock has no port of its own"
+  }
+  lassign [dict get $sources $clock] port rise fall
+  dict for {from ends} $edges {
+    set offset [expr {$from eq "rise" ? $rise : $fall}]
+    dict for {to sides} $ends {
+      dict for {side value} $sides {
+        set delay [expr {$value - ([drive $port $from $side] - $offset)}]
+        puts $out [join [list tree $port $from $to $side [format %.4f $delay]] \t]
       }
     }
   }

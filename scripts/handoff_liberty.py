@@ -14,13 +14,17 @@ TABLE = re.compile(r"^(\s*)(cell_rise|cell_fall|rise_transition|fall_transition|
 
 
 def read_measurements(path):
-    checks = {}
+    checks = defaultdict(dict)
+    trees = {}
     delays = defaultdict(dict)
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split("\t")
-        if fields[0] == "check" and len(fields) == 6:
-            _, port, edge, check, clock, value = fields
-            checks[(port, edge, check, clock)] = float(value)
+        if fields[0] == "check" and len(fields) == 8:
+            _, port, edge, check, clock, point, transition, value = fields
+            checks[(port, edge, check, clock)][int(point)] = (float(transition), float(value))
+        elif fields[0] == "tree" and len(fields) == 6:
+            _, port, source_edge, edge, side, value = fields
+            trees[(port, source_edge, edge, side)] = float(value)
         elif fields[0] == "delay" and len(fields) == 9:
             _, port, edge, side, clock, point, load, delay, slew = fields
             delays[(port, edge, side)][int(point)] = (clock, float(load), float(delay), float(slew))
@@ -30,7 +34,17 @@ def read_measurements(path):
                 source, float(load), float(delay), float(slew))
         else:
             sys.exit(f"{path}:{number}: unread line: {line}")
-    return checks, delays
+    return checks, trees, delays
+
+
+def transition_axis(checks):
+    axes = {tuple(transition for _, (transition, _) in sorted(points.items())) for points in checks.values()}
+    if len(axes) != 1:
+        sys.exit(f"the checks were measured on {len(axes)} transition axes")
+    axis = list(axes.pop())
+    if len(axis) < 3 or axis != sorted(set(axis)):
+        sys.exit(f"unusable transition axis {axis}")
+    return axis
 
 
 def number_list(text):
@@ -38,8 +52,12 @@ def number_list(text):
 
 
 def build(writer, measured, early_out, late_out, name):
-    checks, delays = read_measurements(measured)
+    checks, trees, delays = read_measurements(measured)
+    axis = transition_axis(checks)
+    axis_text = ", ".join(f"{value:.5f}" for value in axis)
     used_checks = set()
+    used_trees = set()
+    templated = False
     used_delays = set()
     outputs = {"early": [], "late": []}
 
@@ -51,6 +69,8 @@ def build(writer, measured, early_out, late_out, name):
         match = re.match(r'^\s*pin\("([^"]+)"\)', line)
         if match:
             pin, related, kind, direction = match.group(1), None, None, None
+        elif re.match(r'^\s*bus\("([^"]+)"\)', line):
+            pin, related, kind, direction = None, None, None, None
         elif re.match(r"^\s*direction : (\w+);", line):
             direction = re.match(r"^\s*direction : (\w+);", line).group(1)
         elif direction == "output" and re.match(r"^\s*capacitance : ", line):
@@ -59,6 +79,20 @@ def build(writer, measured, early_out, late_out, name):
             # the net, so the output pins carry none.
             indent = re.match(r"^(\s*)", line).group(1)
             copies = {"early": indent + "capacitance : 0;", "late": indent + "capacitance : 0;"}
+        elif direction == "input" and re.match(r"^\s*capacitance : ", line) and \
+                any(key[0] == pin for key in checks):
+            # The checks hold over the measured transitions only, so the pin
+            # carries the axis' last point as its limit.
+            indent = re.match(r"^(\s*)", line).group(1)
+            limit = f"{indent}max_transition : {axis[-1]:g};"
+            copies = {side: line + "\n" + limit for side in copies}
+        elif re.match(r"^\s*lu_table_template\(", line) and not templated:
+            template = ["  lu_table_template(input_transition) {",
+                        "    variable_1 : constrained_pin_transition;",
+                        f'    index_1("{axis_text}");',
+                        "  }"]
+            copies = {side: "\n".join(template + [line]) for side in copies}
+            templated = True
         elif re.match(r"^\s*timing\(\) \{", line):
             related = kind = sense = None
         elif re.match(r'^\s*related_pin : "(\w+)";', line):
@@ -77,13 +111,21 @@ def build(writer, measured, early_out, late_out, name):
         elif TABLE.match(line):
             table = TABLE.match(line).group(2)
             index = None
+            if kind in ("setup_rising", "hold_rising"):
+                if TABLE.match(line).group(3) != "scalar":
+                    sys.exit(f"{pin} {kind} {table}: written with a table, expected a scalar")
+                indent = TABLE.match(line).group(1)
+                text = f"{indent}{table}(input_transition) {{"
+                copies = {side: text for side in copies}
         elif table and re.match(r'^\s*index_1\("([^"]+)"\);', line):
             index = number_list(re.match(r'^\s*index_1\("([^"]+)"\);', line).group(1))
         elif table and re.match(r'^\s*values\("([^"]+)"\);', line):
             indent = re.match(r"^(\s*)", line).group(1)
-            for side, values in replace(pin, related, kind, sense, table, index, checks, delays,
-                                        used_checks, used_delays).items():
+            for side, values in replace(pin, related, kind, sense, table, index, checks, trees, delays,
+                                        used_checks, used_trees, used_delays).items():
                 copies[side] = indent + 'values("' + ",".join(f"{value:.5f}" for value in values) + '");'
+                if kind in ("setup_rising", "hold_rising"):
+                    copies[side] = f'{indent}index_1("{axis_text}");\n' + copies[side]
         elif table and re.match(r"^\s*\}", line):
             table = None
         for side in outputs:
@@ -92,6 +134,11 @@ def build(writer, measured, early_out, late_out, name):
     unused = set(checks) - used_checks
     if unused:
         sys.exit(f"measured checks with no arc in the written model: {sorted(unused)[:5]}")
+    if not templated:
+        sys.exit("the written model has no table template")
+    unused = set(trees) - used_trees
+    if unused:
+        sys.exit(f"measured clock insertions with no arc in the written model: {sorted(unused)[:5]}")
     unused = set(delays) - used_delays
     if unused:
         sys.exit(f"measured delays with no arc in the written model: {sorted(unused)[:5]}")
@@ -99,7 +146,7 @@ def build(writer, measured, early_out, late_out, name):
     Path(late_out).write_text("\n".join(outputs["late"]) + "\n")
 
 
-def replace(pin, related, kind, sense, table, index, checks, delays, used_checks, used_delays):
+def replace(pin, related, kind, sense, table, index, checks, trees, delays, used_checks, used_trees, used_delays):
     place = f"{pin} {kind} {table}"
     if kind in ("setup_rising", "hold_rising"):
         edge = "rise" if table == "rise_constraint" else "fall"
@@ -107,9 +154,9 @@ def replace(pin, related, kind, sense, table, index, checks, delays, used_checks
         key = (pin, edge, check, related)
         if key not in checks:
             sys.exit(f"no measured {check} check against {related} for {place}")
-        value = checks[key]
+        values = [value for _, (_, value) in sorted(checks[key].items())]
         used_checks.add(key)
-        return {"early": [value], "late": [value]}
+        return {"early": values, "late": values}
     if kind == "rising_edge":
         edge = "rise" if table in ("cell_rise", "rise_transition") else "fall"
         found = {}
@@ -153,7 +200,15 @@ def replace(pin, related, kind, sense, table, index, checks, delays, used_checks
             found[library] = [pick(values) for values in zip(*tables)]
         return found
     if kind in ("min_clock_tree_path", "max_clock_tree_path"):
-        return {}
+        edge = "rise" if table == "cell_rise" else "fall"
+        opposite = "fall" if edge == "rise" else "rise"
+        source = {"positive_unate": edge, "negative_unate": opposite}.get(sense)
+        side = kind.split("_")[0]
+        key = (pin, source, edge, side)
+        if source is None or key not in trees:
+            sys.exit(f"no measured {side} clock insertion for {place}")
+        used_trees.add(key)
+        return {"early": [trees[key]], "late": [trees[key]]}
     sys.exit(f"{place}: no rule for this arc")
 
 

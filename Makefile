@@ -184,7 +184,7 @@ $(HANDOFF_DIR)/model/stresa_mfnr_$(1)_$(2)_drive.tsv: $(HANDOFF_DIR)/model/stres
 	    > $(HANDOFF_DIR)/logs/drive_$(1)_$(2).log 2>&1 || { rm -f $$@; exit 1; }
 
 $(HANDOFF_DIR)/model/stresa_mfnr_$(1)_$(2)_measured.tsv: $(HANDOFF_DIR)/model/stresa_mfnr_$(1)_$(2)_drive.tsv \
-                 $(HANDOFF_DIR)/stresa_mfnr.v flow/handoff_measure.tcl
+                 $(HANDOFF_DIR)/stresa_mfnr.v flow/handoff_common.tcl flow/handoff_measure.tcl
 	rm -f $$@
 	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) $$(HANDOFF_STA) flow/handoff_measure.tcl \
 	    > $(HANDOFF_DIR)/logs/measure_$(1)_$(2).log 2>&1 || { rm -f $$@; exit 1; }
@@ -237,7 +237,8 @@ handoff-sdc-check-fault: $(HANDOFF_DIR)/stresa_mfnr_func.sdc $(HANDOFF_DIR)/stre
 
 # Every model against the routed netlist, at each mode and corner, in three
 # sessions: the netlist under the block's own constraints, the netlist in
-# the chip's context, and the model in that context. The check fails on a
+# the chip's contexts, and the model in those contexts. Two of the contexts
+# lie between the points of the model's tables. The check fails on a
 # missing figure and on a group where the model is optimistic or far too
 # pessimistic. make -j 3 runs three sessions at once.
 MODEL_CHECK_DIR := $(HANDOFF_DIR)/model_check
@@ -253,7 +254,7 @@ $(MODEL_CHECK_DIR)/netlist_%.log: $(HANDOFF_DIR)/stresa_mfnr.v $(HANDOFF_CORNERS
 	$(call model_run,$*) MODEL_VIEW=netlist MODEL_WORK=$(@D) $(MODEL_CHECK) > $@.part 2>&1
 	mv $@.part $@
 
-$(MODEL_CHECK_DIR)/context_%.log: $(MODEL_CHECK_DIR)/netlist_%.log \
+$(MODEL_CHECK_DIR)/context_%.log: $(MODEL_CHECK_DIR)/netlist_%.log $(HANDOFF_DIR)/stresa_mfnr_%.lib \
                  $(HANDOFF_DIR)/model/stresa_mfnr_func.sdc $(HANDOFF_DIR)/model/stresa_mfnr_shift.sdc
 	$(call model_run,$*) MODEL_VIEW=context MODEL_WORK=$(@D) $(MODEL_CHECK) > $@.part 2>&1
 	mv $@.part $@
@@ -267,8 +268,8 @@ model-check: $(foreach view,netlist context model,$(HANDOFF_MODELS:%=$(MODEL_CHE
 	$(PYTHON) scripts/model_check.py table $(MODEL_CHECK_DIR) runs/model_check.txt
 
 # The func model at SS with the late clock-to-output arcs of s_axis_tready
-# made 40 ps faster must fail on tile_ready setup, and on nothing else. A
-# run whose sessions are missing must fail too.
+# made 40 ps faster must fail on tile_ready setup in each context, and on
+# nothing else. A run whose sessions are missing must fail too.
 MODEL_FAULT_DIR := $(MODEL_CHECK_DIR)/fault
 
 model-check-fault: $(MODEL_CHECK_DIR)/netlist_func_SS.log $(MODEL_CHECK_DIR)/context_func_SS.log \
@@ -283,8 +284,10 @@ model-check-fault: $(MODEL_CHECK_DIR)/netlist_func_SS.log $(MODEL_CHECK_DIR)/con
 	status=0; $(PYTHON) scripts/model_check.py table $(MODEL_FAULT_DIR) $(MODEL_FAULT_DIR)/table.txt \
 	    --runs func_SS > /dev/null || status=$$?; grep -E 'FAIL|^model check' $(MODEL_FAULT_DIR)/table.txt; \
 	    test $$status -eq 1
-	grep -Eq '^func +SS +tile_ready +setup .* FAIL optimistic$$' $(MODEL_FAULT_DIR)/table.txt
-	test $$(grep -c 'FAIL' $(MODEL_FAULT_DIR)/table.txt) -eq 2
+	for context in base driver ramp; do \
+	  grep -Eq "^func +SS +$$context +tile_ready +setup .* FAIL optimistic$$" $(MODEL_FAULT_DIR)/table.txt || exit 1; \
+	done
+	test $$(grep -c 'FAIL' $(MODEL_FAULT_DIR)/table.txt) -eq 4
 	! $(PYTHON) scripts/model_check.py table $(MODEL_FAULT_DIR) $(MODEL_FAULT_DIR)/missing.txt \
 	    --runs func_SS func_TT > /dev/null
 	grep -q '^FAIL func_TT: no netlist log' $(MODEL_FAULT_DIR)/missing.txt

@@ -13,6 +13,7 @@ GROUPS = ["tile_input", "tile_ready", "stream_output", "stream_ready",
           "scan_input", "scan_output", "reset"]
 INPUT_GROUPS = {"tile_input", "stream_ready", "scan_input", "reset"}
 VIEWS = ["netlist", "context", "model"]
+CONTEXTS = ["base", "driver", "ramp"]
 MISSING = "missing"
 
 # Limits, in ps and fF
@@ -20,6 +21,7 @@ OPTIMISM_LIMIT    = 5.0
 PESSIMISM_LIMIT   = 30.0
 CONTEXT_LIMIT     = 0.5
 CAPACITANCE_LIMIT = 0.01
+INSERTION_LIMIT   = 1.0
 TRANSITION_LOWER  = 2.0
 TRANSITION_UPPER  = 10.0
 
@@ -55,41 +57,71 @@ def read_figures(folder, runs):
                 problems.append(f"{run}: no {view} log")
                 continue
             for line in log.read_text().splitlines():
-                match = re.match(r"model check: (\w+) (\w+) (\w+) (\S+)$", line)
+                match = re.match(r"model check: (\w+) (\w+) (\w+) (\w+) (\S+)$", line)
                 if match and match.group(1) == view:
-                    _, group, figure, value = match.groups()
-                    figures[(run, group, figure, view)] = None if value == "none" else float(value)
+                    _, context, group, figure, value = match.groups()
+                    figures[(run, context, group, figure, view)] = None if value == "none" else float(value)
     return figures, problems
 
 
-def verdict(figure, group, values):
-    netlist, context, model = (values[view] for view in VIEWS)
-    if MISSING in (netlist, context, model):
+def verdict(figure, context, values):
+    netlist, context_value, model = (values[view] for view in VIEWS)
+    # Away from the sign-off's context the netlist in that context is the
+    # reference, and the block's own constraints have no figure.
+    reference = netlist if context == "base" else context_value
+    if MISSING in (reference, context_value, model):
         return "FAIL missing", "-"
     if figure in ("setup", "hold"):
-        if netlist is None and context is None and model is None:
+        if reference is None and context_value is None and model is None:
             return "no check", "-"
-        if None in (netlist, context, model):
+        if None in (reference, context_value, model):
             return "FAIL missing", "-"
-        difference = model - netlist
-        if abs(context - netlist) > CONTEXT_LIMIT:
+        difference = model - reference
+        if abs(context_value - reference) > CONTEXT_LIMIT:
             return "FAIL context", f"{difference:+.1f}"
         if difference > OPTIMISM_LIMIT:
             return "FAIL optimistic", f"{difference:+.1f}"
         if difference < -PESSIMISM_LIMIT:
             return "FAIL pessimistic", f"{difference:+.1f}"
         return "pass", f"{difference:+.1f}"
-    if None in (netlist, context, model):
+    if None in (reference, context_value, model):
         return "FAIL missing", "-"
-    difference = model - netlist
+    difference = model - reference
     if figure == "capacitance":
         passed = abs(difference) <= CAPACITANCE_LIMIT
         return ("pass" if passed else "FAIL capacitance"), f"{difference:+.3f}"
+    if figure == "transition_input":
+        passed = abs(difference) <= TRANSITION_LOWER
+        return ("pass" if passed else "FAIL transition"), f"{difference:+.1f}"
+    if figure.endswith("_transition"):
+        # The clock pin's transition differs with the port net's resistance,
+        # which the wrapper lacks, and no table is indexed by it.
+        return "not compared", f"{difference:+.1f}"
+    if figure.endswith(("_min", "_max")):
+        passed = abs(difference) <= INSERTION_LIMIT and abs(context_value - reference) <= CONTEXT_LIMIT
+        return ("pass" if passed else "FAIL insertion"), f"{difference:+.1f}"
     if figure == "transition_late":
         passed = -TRANSITION_LOWER <= difference <= TRANSITION_UPPER
     else:
         passed = -TRANSITION_UPPER <= difference <= TRANSITION_LOWER
     return ("pass" if passed else "FAIL transition"), f"{difference:+.1f}"
+
+
+def rows(figures, run):
+    for context in CONTEXTS:
+        for group in GROUPS:
+            names = ["setup", "hold"]
+            names += ["capacitance", "transition_input"] if group in INPUT_GROUPS \
+                else ["transition_late", "transition_early"]
+            for figure in names:
+                yield context, group, figure
+    # The clock insertions are compared at the sign-off's context, one row
+    # for each clock, edge and side that the netlist reports.
+    names = sorted({key[3] for key in figures if key[0] == run and key[2] == "clock_tree"})
+    if not names:
+        yield "base", "clock_tree", "insertion"
+    for figure in names:
+        yield "base", "clock_tree", figure
 
 
 def table(folder, out, runs):
@@ -99,29 +131,33 @@ def table(folder, out, runs):
         "# (scripts/model_check.tcl). Slack and transition in ps, capacitance in fF.",
         f"# Limits: model - netlist slack within +{OPTIMISM_LIMIT:g} and -{PESSIMISM_LIMIT:g} ps, "
         f"context - netlist within {CONTEXT_LIMIT:g} ps,",
-        f"# capacitance within {CAPACITANCE_LIMIT:g} fF, transition from the early or late "
-        f"library within {TRANSITION_LOWER:g} ps on the fast side and {TRANSITION_UPPER:g} ps on the slow side.",
+        f"# capacitance within {CAPACITANCE_LIMIT:g} fF, output transition from the early or late "
+        f"library within {TRANSITION_LOWER:g} ps on the fast side and {TRANSITION_UPPER:g} ps on the slow side,",
+        f"# input transition within {TRANSITION_LOWER:g} ps, clock insertion within {INSERTION_LIMIT:g} ps.",
+        "# Contexts: base is the sign-off's drivers and loads. driver and ramp were measured at no",
+        "# table point, and there the netlist in the same context is the reference.",
         "",
-        f"{'mode':5} {'corner':6} {'group':14} {'figure':16} {'netlist':>9} {'context':>9} "
+        f"{'mode':5} {'corner':6} {'context':7} {'group':14} {'figure':22} {'netlist':>9} {'context':>9} "
         f"{'model':>9} {'difference':>10}  verdict",
     ]
     failures = len(problems)
     for run in runs:
         mode, corner = run.split("_")
-        for group in GROUPS:
-            names = ["setup", "hold"]
-            names += ["capacitance"] if group in INPUT_GROUPS else ["transition_late", "transition_early"]
-            for figure in names:
-                values = {view: figures.get((run, group, figure, view), MISSING) for view in VIEWS}
-                state, difference = verdict(figure, group, values)
-                if state.startswith("FAIL"):
-                    failures += 1
-                digits = 3 if figure == "capacitance" else 2
-                shown = [values[view] if values[view] in (None, MISSING) else f"{values[view]:.{digits}f}"
-                         for view in VIEWS]
-                shown = ["none" if value is None else value for value in shown]
-                lines.append(f"{mode:5} {corner:6} {group:14} {figure:16} {shown[0]:>9} {shown[1]:>9} "
-                             f"{shown[2]:>9} {difference:>10}  {state}")
+        for context, group, figure in rows(figures, run):
+            values = {view: figures.get((run, context, group, figure, view), MISSING) for view in VIEWS}
+            if context != "base" and values["netlist"] == MISSING:
+                values["netlist"] = None
+            state, difference = verdict(figure, context, values)
+            if state.startswith("FAIL"):
+                failures += 1
+            digits = 3 if figure == "capacitance" else 2
+            shown = [values[view] if values[view] in (None, MISSING) else f"{values[view]:.{digits}f}"
+                     for view in VIEWS]
+            shown = ["none" if value is None else value for value in shown]
+            if context != "base":
+                shown[0] = "-"
+            lines.append(f"{mode:5} {corner:6} {context:7} {group:14} {figure:22} {shown[0]:>9} {shown[1]:>9} "
+                         f"{shown[2]:>9} {difference:>10}  {state}")
     lines.append("")
     lines += [f"FAIL {problem}" for problem in problems]
     lines.append(f"model check: {'PASS' if failures == 0 else f'FAIL, {failures} figures'}")

@@ -71,18 +71,15 @@ if {$view in {context model}} {
     read_verilog $handoff/model/context.v
     link_design context
     foreach command [context_commands $commands] {
-      eval $command
+      if {![regexp {^(set_driving_cell|set_load) } $command]} {
+        eval $command
+      }
     }
   } else {
     read_verilog $handoff/stresa_mfnr.v
     link_design stresa_mfnr
     read_block_spef $handoff/stresa_mfnr_$corner.spef
     read_sdc $handoff/model/stresa_mfnr_$mode.sdc
-    foreach command $commands {
-      if {[string match "set_driving_cell *" $command]} {
-        eval $command
-      }
-    }
   }
 
   # The models carry the block's derates in their arcs.
@@ -113,7 +110,6 @@ if {$view in {context model}} {
       eval $kind $plain $clock $each $options $ports
     }
   }
-  update_arrivals
 }
 
 # ----------------------------------------------------------------------------
@@ -130,61 +126,236 @@ set groups {
   reset         from {core_rst_n fab_rst_n}
 }
 
-proc report_figure {group name value} {
+proc report_figure {context group name value} {
   global view
   set digits [expr {$name eq "capacitance" ? "%.4f" : "%.2f"}]
   set text [expr {$value eq "" ? "none" : [format $digits $value]}]
-  puts "model check: $view $group $name $text"
+  puts "model check: $view $context $group $name $text"
 }
 
-foreach {group side names} $groups {
-  set ports [get_ports $names]
-  foreach check {max min} {
-    set worst ""
-    foreach end [find_timing_paths -$side $ports -path_delay $check -group_path_count 1] {
-      if {[$end is_unconstrained]} continue
-      set slack [expr {[$end slack] * 1e12}]
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
-    }
-    report_figure $group [expr {$check eq "max" ? "setup" : "hold"}] $worst
+# The block's pin of a port: the port itself in the netlist, the model's
+# pin in the wrapper
+proc block_pin {port} {
+  global view
+  if {$view eq "model"} {
+    return [sta::find_pin u_block/[get_full_name $port]]
   }
+  return $port
+}
 
-  # The load that a chip driver sees at each input, and the transition that
-  # each output gives the chip at the context's load
-  if {$side eq "from"} {
-    set largest ""
-    foreach port $ports {
-      # Every port's net takes the port's name, in the netlist and in the
-      # wrapper alike.
-      sta::redirect_string_begin
-      report_net -digits 4 [get_full_name $port]
-      set text [sta::redirect_string_end]
-      if {![regexp {Total capacitance: ([\d.]+)(?:-([\d.]+))?} $text -> low high]} {
-        error "no capacitance for [get_name $port]"
-      }
-      set value [expr {$high eq "" ? $low : $high}]
-      if {$largest eq "" || $value > $largest} {
-        set largest $value
-      }
-    }
-    report_figure $group capacitance $largest
-  } else {
-    # The tied outputs reach the chip as constants, with no arc in the model.
-    set top [top_pins]
-    foreach extreme {min max} {
+proc report_context {context} {
+  global groups view
+  foreach {group side names} $groups {
+    set ports [get_ports $names]
+    foreach check {max min} {
       set worst ""
+      foreach end [find_timing_paths -$side $ports -path_delay $check -group_path_count 1] {
+        if {[$end is_unconstrained]} continue
+        set slack [expr {[$end slack] * 1e12}]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      report_figure $context $group [expr {$check eq "max" ? "setup" : "hold"}] $worst
+    }
+
+    # The load that a chip driver sees at each input and the transition at
+    # the block's pin, and the transition that each output gives the chip
+    if {$side eq "from"} {
+      set largest ""
+      set slowest ""
       foreach port $ports {
+        # Every port's net takes the port's name, in the netlist and in the
+        # wrapper alike.
+        sta::redirect_string_begin
+        report_net -digits 4 [get_full_name $port]
+        set text [sta::redirect_string_end]
+        if {![regexp {Total capacitance: ([\d.]+)(?:-([\d.]+))?} $text -> low high]} {
+          error "no capacitance for [get_name $port]"
+        }
+        set value [expr {$high eq "" ? $low : $high}]
+        if {$largest eq "" || $value > $largest} {
+          set largest $value
+        }
         foreach edge {rise fall} {
-          if {[pin_arrival [dict get $top [get_full_name $port]] $edge $extreme] eq ""} continue
-          set slew [get_property $port slew_${extreme}_$edge]
-          if {$worst eq "" || ($extreme eq "max" ? $slew > $worst : $slew < $worst)} {
-            set worst $slew
+          set slew [get_property [block_pin $port] slew_max_$edge]
+          if {$slowest eq "" || $slew > $slowest} {
+            set slowest $slew
           }
         }
       }
-      report_figure $group [expr {$extreme eq "max" ? "transition_late" : "transition_early"}] $worst
+      report_figure $context $group capacitance $largest
+      report_figure $context $group transition_input $slowest
+    } else {
+      # The tied outputs reach the chip as constants, with no arc in the model.
+      set top [top_pins]
+      foreach extreme {min max} {
+        set worst ""
+        foreach port $ports {
+          foreach edge {rise fall} {
+            if {[pin_arrival [dict get $top [get_full_name $port]] $edge $extreme] eq ""} continue
+            set slew [get_property $port slew_${extreme}_$edge]
+            if {$worst eq "" || ($extreme eq "max" ? $slew > $worst : $slew < $worst)} {
+              set worst $slew
+            }
+          }
+        }
+        report_figure $context $group [expr {$extreme eq "max" ? "transition_late" : "transition_early"}] $worst
+      }
     }
+  }
+}
+
+# The clock's earliest and latest arrival at the block's sinks, through
+# the model's clock tree arcs in the wrapper, and the transition at the
+# block's clock pin, which no table is indexed by
+proc report_insertion {context} {
+  dict for {clock edges} [clock_latencies] {
+    dict for {from ends} $edges {
+      dict for {to sides} $ends {
+        dict for {side value} $sides {
+          report_figure $context clock_tree ${clock}_${from}_${to}_$side $value
+        }
+      }
+    }
+    foreach source [get_property [get_clocks $clock] sources] {
+      set slowest ""
+      foreach edge {rise fall} {
+        set slew [get_property [block_pin $source] slew_max_$edge]
+        if {$slowest eq "" || $slew > $slowest} {
+          set slowest $slew
+        }
+      }
+      report_figure $context clock_tree [get_full_name $source]_transition $slowest
+    }
+  }
+}
+
+if {$view eq "netlist"} {
+  report_context base
+  report_insertion base
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Contexts
+# ----------------------------------------------------------------------------
+
+# Besides the sign-off's drivers and loads (base), two contexts that no
+# table was measured at: a second driver cell with loads between the first
+# two load points above the sign-off's load (driver), and an ideal edge
+# between the last two transition points with loads one interval further
+# up (ramp). The clock ports keep the sign-off's driver in all three.
+set text [read [set file [open $late]]]
+close $file
+if {![regexp {lu_table_template\(input_transition\) \{[^\}]*?index_1\("([^"]+)"\)} $text -> values]} {
+  error "no input transition axis in $late"
+}
+set transitions [lmap value [split $values ,] {string trim $value}]
+set axes {}
+set pin ""
+foreach line [split $text \n] {
+  if {[regexp {^\s*(pin|bus)\("([^"]+)"\)} $line -> kind name]} {
+    set pin [expr {$kind eq "pin" ? $name : ""}]
+    set direction ""
+  }
+  regexp {^\s*direction : (\w+);} $line -> direction
+  if {$pin ne "" && $direction eq "output" && ![dict exists $axes $pin]
+      && [regexp {index_1\("([^"]+)"\)} $line -> values]} {
+    dict set axes $pin [lmap value [split $values ,] {string trim $value}]
+  }
+}
+if {![dict size $axes]} {
+  error "no output load axis in $late"
+}
+
+set loads {}
+foreach command $commands {
+  if {[regexp {^set_load -pin_load ([\d.]+) \[get_ports \{([^\}]+)\}\]$} $command -> load port]} {
+    dict set loads $port $load
+  }
+}
+
+set inputs [lsort -unique [lmap {port entry} [port_clocks $commands] {
+  expr {[lindex $entry 0] eq "input" ? $port : [continue]}
+}]]
+
+# The geometric mean of two neighbouring points, the first of them the
+# given steps above the sign-off's load
+proc between_load {port steps} {
+  global axes loads
+  set axis [dict get $axes $port]
+  set load [expr {[dict exists $loads $port] ? [dict get $loads $port] : 0}]
+  set first [llength [lmap point $axis {expr {$point <= $load ? $point : [continue]}}]]
+  incr first $steps
+  if {$first + 1 >= [llength $axis]} {
+    error "$port: no load point $steps above the sign-off's $load fF on its axis $axis"
+  }
+  return [expr {sqrt([lindex $axis $first] * [lindex $axis [expr {$first + 1}]])}]
+}
+
+proc drive_ports {skip} {
+  global commands
+  foreach command $commands {
+    if {[regexp {^set_driving_cell .*\[get_ports \{([^\}]+)\}\]$} $command -> port]
+        && [lsearch -exact $skip $port] < 0} {
+      eval $command
+    }
+  }
+}
+
+set driver BUFx4_ASAP7_75t_R
+set ramp [expr {sqrt([lindex $transitions end-1] * [lindex $transitions end])}]
+
+# A driving cell takes precedence over an input transition and cannot be
+# taken back, so the ideal edge comes first.
+foreach context {ramp base driver} {
+  switch $context {
+    ramp {
+      drive_ports $inputs
+      set_input_transition $ramp [get_ports $inputs]
+      dict for {port axis} $axes {
+        set_load -pin_load [between_load $port 1] [get_ports $port]
+      }
+    }
+    base {
+      drive_ports {}
+      foreach command $commands {
+        if {[string match "set_load *" $command]} {
+          eval $command
+        }
+      }
+    }
+    driver {
+      set_driving_cell -lib_cell $driver -pin Y [get_ports $inputs]
+      dict for {port axis} $axes {
+        set_load -pin_load [between_load $port 0] [get_ports $port]
+      }
+    }
+  }
+
+  # OpenSTA times a load that changes after the first update on the old
+  # reduced parasitics, so the SPEF is read again.
+  if {$view eq "context"} {
+    read_block_spef $handoff/stresa_mfnr_$corner.spef
+  }
+  update_arrivals
+
+  # The transitions that a context gives the model's pins must lie inside
+  # the axis, so that no table is extrapolated.
+  if {$view eq "model" && $context ne "base"} {
+    foreach port $inputs {
+      foreach edge {rise fall} {
+        set slew [get_property [block_pin [get_ports $port]] slew_max_$edge]
+        if {$slew <= [lindex $transitions 0] || $slew >= [lindex $transitions end]} {
+          error "$context context: $edge transition of $slew ps at $port lies outside the axis $transitions"
+        }
+      }
+    }
+  }
+
+  report_context $context
+  if {$context eq "base"} {
+    report_insertion $context
   }
 }

@@ -18,8 +18,8 @@ read_block_spef $handoff/stresa_mfnr_$corner.spef
 # output has one arc, from its latest path. The arcs are measured here with
 # the block's derates on both path sides, and every port given a delay of 0
 # from its own clock. The clock ports are driven as the sign-off drives
-# them. The data inputs take an ideal edge of each transition of the check
-# axis first, and the sign-off's driver after that.
+# them, and the data inputs take an ideal edge of each transition of the
+# axis.
 read_sdc $work/stresa_mfnr_$mode.sdc
 set commands [sdc_commands $handoff/stresa_mfnr_$mode.sdc]
 set clocks [port_clocks $commands]
@@ -31,15 +31,12 @@ set inputs [lsort [lmap {port entry} $clocks {
   expr {[lindex $entry 0] eq "input" ? $port : [continue]}
 }]]
 
-proc drive_ports {commands skip} {
-  foreach command $commands {
-    if {[regexp {^set_driving_cell .*\[get_ports \{([^\}]+)\}\]$} $command -> port]
-        && [lsearch -exact $skip $port] < 0} {
-      eval $command
-    }
+foreach command $commands {
+  if {[regexp {^set_driving_cell .*\[get_ports \{([^\}]+)\}\]$} $command -> port]
+      && [lsearch -exact $inputs $port] < 0} {
+    eval $command
   }
 }
-drive_ports $commands $inputs
 
 # Every arc counts from the edge at the model's pin, so the drive delay that
 # the model's own context gives each pin is taken out.
@@ -131,10 +128,6 @@ for {set point 0} {$point < [llength $transitions]} {incr point} {
   }
 }
 
-# The later sections drive every port as the sign-off does. A driving cell
-# takes precedence over the transitions set above.
-drive_ports $commands {}
-update_arrivals
 
 # ----------------------------------------------------------------------------
 # Clock insertion
@@ -241,21 +234,27 @@ for {set point 0} {$point < $points} {incr point} {
     }
   }
 
+  # The arcs from inputs to outputs are indexed by the input's transition
+  # as well, an ideal edge at the port as for the checks.
   dict for {input ends} $combinational {
     set_input_delay 0 -clock [get_clocks [lindex [dict get $clocks $input] 1]] [get_ports $input]
-    update_arrivals
-    foreach output [dict keys $ends] {
-      set load [lindex [dict get $axes $output] $point]
-      foreach from {rise fall} {
-        foreach to {rise fall} {
-          foreach side {min max} {
-            set end [lindex [find_timing_paths -${from}_from [get_ports $input] -${to}_to [get_ports $output] \
-                               -path_delay $side] 0]
-            if {$end eq "" || [$end is_unconstrained]} continue
-            set delay [expr {[ps [$end data_arrival_time]] - [drive $input $from $side]}]
-            set slew [get_property [get_ports $output] slew_${side}_$to]
-            puts $out [join [list through $output $to $side $input $from $point $load \
-                               [format %.4f $delay] [format %.4f $slew]] \t]
+    for {set step 0} {$step < [llength $transitions]} {incr step} {
+      set transition [lindex $transitions $step]
+      set_input_transition $transition [get_ports $input]
+      update_arrivals
+      foreach output [dict keys $ends] {
+        set load [lindex [dict get $axes $output] $point]
+        foreach from {rise fall} {
+          foreach to {rise fall} {
+            foreach side {min max} {
+              set end [lindex [find_timing_paths -${from}_from [get_ports $input] -${to}_to [get_ports $output] \
+                                 -path_delay $side] 0]
+              if {$end eq "" || [$end is_unconstrained]} continue
+              set delay [ps [$end data_arrival_time]]
+              set slew [get_property [get_ports $output] slew_${side}_$to]
+              puts $out [join [list through $output $to $side $input $from $point $load $step $transition \
+                                 [format %.4f $delay] [format %.4f $slew]] \t]
+            }
           }
         }
       }

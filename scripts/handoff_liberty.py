@@ -28,10 +28,10 @@ def read_measurements(path):
         elif fields[0] == "delay" and len(fields) == 9:
             _, port, edge, side, clock, point, load, delay, slew = fields
             delays[(port, edge, side)][int(point)] = (clock, float(load), float(delay), float(slew))
-        elif fields[0] == "through" and len(fields) == 10:
-            _, port, edge, side, source, source_edge, point, load, delay, slew = fields
-            delays[(port, edge, side, source, source_edge)][int(point)] = (
-                source, float(load), float(delay), float(slew))
+        elif fields[0] == "through" and len(fields) == 12:
+            _, port, edge, side, source, source_edge, point, load, step, transition, delay, slew = fields
+            delays[(port, edge, side, source, source_edge)][(int(step), int(point))] = (
+                float(transition), float(load), float(delay), float(slew))
         else:
             sys.exit(f"{path}:{number}: unread line: {line}")
     return checks, trees, delays
@@ -62,6 +62,13 @@ def build(writer, measured, early_out, late_out, name):
     outputs = {"early": [], "late": []}
 
     lines = Path(writer).read_text().splitlines()
+    through = ""
+    for number, line in enumerate(lines):
+        if re.match(r"^\s*timing_type : combinational;", line):
+            found = next((re.match(r'^\s*index_1\("([^"]+)"\);', text) for text in lines[number:]
+                          if re.match(r'^\s*index_1\(', text)), None)
+            through = ", ".join(f"{value:.5f}" for value in number_list(found.group(1)))
+            break
     pin = related = kind = sense = table = direction = None
     index = None
     for line in lines:
@@ -91,6 +98,14 @@ def build(writer, measured, early_out, late_out, name):
                         "    variable_1 : constrained_pin_transition;",
                         f'    index_1("{axis_text}");',
                         "  }"]
+            # The arcs from inputs to outputs give their own load index.
+            if through:
+                template += ["  lu_table_template(input_transition_by_load) {",
+                             "    variable_1 : input_net_transition;",
+                             "    variable_2 : total_output_net_capacitance;",
+                             f'    index_1("{axis_text}");',
+                             f'    index_2("{through}");',
+                             "  }"]
             copies = {side: "\n".join(template + [line]) for side in copies}
             templated = True
         elif re.match(r"^\s*timing\(\) \{", line):
@@ -111,6 +126,10 @@ def build(writer, measured, early_out, late_out, name):
         elif TABLE.match(line):
             table = TABLE.match(line).group(2)
             index = None
+            if kind == "combinational":
+                indent = TABLE.match(line).group(1)
+                text = f"{indent}{table}(input_transition_by_load) {{"
+                copies = {side: text for side in copies}
             if kind in ("setup_rising", "hold_rising"):
                 if TABLE.match(line).group(3) != "scalar":
                     sys.exit(f"{pin} {kind} {table}: written with a table, expected a scalar")
@@ -119,17 +138,26 @@ def build(writer, measured, early_out, late_out, name):
                 copies = {side: text for side in copies}
         elif table and re.match(r'^\s*index_1\("([^"]+)"\);', line):
             index = number_list(re.match(r'^\s*index_1\("([^"]+)"\);', line).group(1))
+            if kind == "combinational":
+                copies = {side: None for side in copies}
         elif table and re.match(r'^\s*values\("([^"]+)"\);', line):
             indent = re.match(r"^(\s*)", line).group(1)
-            for side, values in replace(pin, related, kind, sense, table, index, checks, trees, delays,
+            for side, values in replace(pin, related, kind, sense, table, index, axis, checks, trees, delays,
                                         used_checks, used_trees, used_delays).items():
                 copies[side] = indent + 'values("' + ",".join(f"{value:.5f}" for value in values) + '");'
                 if kind in ("setup_rising", "hold_rising"):
                     copies[side] = f'{indent}index_1("{axis_text}");\n' + copies[side]
+                elif kind == "combinational":
+                    rows = [values[row * len(index):(row + 1) * len(index)] for row in range(len(axis))]
+                    text = '", "'.join(",".join(f"{value:.5f}" for value in row) for row in rows)
+                    loads = ", ".join(f"{value:.5f}" for value in index)
+                    copies[side] = (f'{indent}index_1("{axis_text}");\n{indent}index_2("{loads}");\n'
+                                    f'{indent}values("{text}");')
         elif table and re.match(r"^\s*\}", line):
             table = None
         for side in outputs:
-            outputs[side].append(copies[side])
+            if copies[side] is not None:
+                outputs[side].append(copies[side])
 
     unused = set(checks) - used_checks
     if unused:
@@ -146,7 +174,8 @@ def build(writer, measured, early_out, late_out, name):
     Path(late_out).write_text("\n".join(outputs["late"]) + "\n")
 
 
-def replace(pin, related, kind, sense, table, index, checks, trees, delays, used_checks, used_trees, used_delays):
+def replace(pin, related, kind, sense, table, index, axis, checks, trees, delays, used_checks, used_trees,
+            used_delays):
     place = f"{pin} {kind} {table}"
     if kind in ("setup_rising", "hold_rising"):
         edge = "rise" if table == "rise_constraint" else "fall"
@@ -186,13 +215,15 @@ def replace(pin, related, kind, sense, table, index, checks, trees, delays, used
                 points = delays.get(key)
                 if not points:
                     continue
-                if sorted(points) != list(range(len(index))):
+                grid = [(step, point) for step in range(len(axis)) for point in range(len(index))]
+                if sorted(points) != grid:
                     sys.exit(f"incomplete {side} table from {source} of {related} for {place}")
-                loads = [points[point][1] for point in sorted(points)]
-                if any(abs(load - axis) > 1e-3 for load, axis in zip(loads, index)):
-                    sys.exit(f"{place}: measured at loads {loads}, written at {index}")
+                for (step, point), (transition, load, _, _) in points.items():
+                    if abs(load - index[point]) > 1e-3 or abs(transition - axis[step]) > 1e-3:
+                        sys.exit(f"{place}: measured at {transition} ps and {load} fF, "
+                                 f"written at {axis[step]} ps and {index[point]} fF")
                 column = 2 if table.startswith("cell_") else 3
-                tables.append([points[point][column] for point in sorted(points)])
+                tables.append([points[cell][column] for cell in grid])
                 used_delays.add(key)
             if not tables:
                 sys.exit(f"no measured {side} table from {related} for {place}")

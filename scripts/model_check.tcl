@@ -252,16 +252,22 @@ if {![regexp {lu_table_template\(input_transition\) \{[^\}]*?index_1\("([^"]+)"\
   error "no input transition axis in $late"
 }
 set transitions [lmap value [split $values ,] {string trim $value}]
+# The load axis is the first index of a clock-to-output table and the
+# second of a table from an input.
 set axes {}
 set pin ""
+set arc ""
 foreach line [split $text \n] {
   if {[regexp {^\s*(pin|bus)\("([^"]+)"\)} $line -> kind name]} {
     set pin [expr {$kind eq "pin" ? $name : ""}]
     set direction ""
+    set arc ""
   }
   regexp {^\s*direction : (\w+);} $line -> direction
-  if {$pin ne "" && $direction eq "output" && ![dict exists $axes $pin]
-      && [regexp {index_1\("([^"]+)"\)} $line -> values]} {
+  regexp {^\s*timing_type : (\w+);} $line -> arc
+  set index [expr {$arc eq "rising_edge" ? "index_1" : $arc eq "combinational" ? "index_2" : ""}]
+  if {$pin ne "" && $direction eq "output" && ![dict exists $axes $pin] && $index ne ""
+      && [regexp "$index\\(\"(\[^\"\]+)\"\\)" $line -> values]} {
     dict set axes $pin [lmap value [split $values ,] {string trim $value}]
   }
 }

@@ -257,17 +257,18 @@ The block's views must not be mixed across corners in one session.
 Each mode and corner has a late and an early library of the same cell. The
 chip reads both into one scene, the late one with ``read_liberty -max`` and
 the early one with ``read_liberty -min``, and times the block's ports through
-them alone. The two libraries hold the same pins, pin capacitances and
-check arcs, and differ in the clock-to-output delays and output transitions.
-Their arcs are listed below.
+them alone. The two libraries hold the same pins, pin capacitances, check
+arcs and clock tree arcs, and differ in the clock-to-output delays and
+output transitions. Their arcs are listed below.
 
 .. code-block:: text
 
-   Arc                        Late library                 Early library
-   setup_rising at inputs     worst setup from clock pin   the same
-   hold_rising at inputs      worst hold from clock pin    the same
-   rising_edge to outputs     latest delay and transition  earliest delay and transition
-   min, max_clock_tree_path   nominal insertion delay      the same
+   Arc                        Late library                        Early library
+   setup_rising at inputs     worst setup, by the pin transition  the same
+   hold_rising at inputs      worst hold, by the pin transition   the same
+   rising_edge to outputs     latest delay and transition         earliest delay and transition
+   min_clock_tree_path        earliest sink arrival               the same
+   max_clock_tree_path        latest sink arrival                 the same
 
 Every arc counts from the edge at the block's clock pin and holds the
 block's own 5% derates (10% on the SRAM arcs). The chip must therefore
@@ -280,6 +281,60 @@ output pin's capacitance to the load of its own arcs and the tables already
 hold the block's side of the net. The input pin capacitance is the block's
 whole port net, wire and loads.
 
+The setup and hold tables are indexed by the transition at the data pin
+(constrained_pin_transition) on the kit's own constraint axis, 5, 10, 20,
+40, 80, 160 and 320 ps, which ends at the max_transition of every ASAP7
+cell. Every data input pin carries ``max_transition : 320``, so the chip's
+slew check reports a pin that is driven more slowly. The transition that
+the chip may give each pin is listed below.
+
+.. code-block:: text
+
+   Pins                                          Transition at the pin
+   s_axis_tdata, s_axis_tvalid, s_axis_tlast     at most 320 ps
+   m_axis_tready                                 at most 320 ps
+   scan_in, scan_en, test_mode                   at most 320 ps
+   core_rst_n, fab_rst_n                         at most 320 ps
+   core_clk, fab_clk                             the sign-off's, within 20 ps (table below)
+
+Below 5 ps OpenSTA extends the first interval of a table, which changes a
+check by less than 2.1 ps from 5 to 10 ps at func SS. The block's own SDC
+needs no ``set_max_transition`` on its inputs for this limit. The chip's
+flat timing with the netlist checks the port buffers' inputs against the
+cells' own 320 ps, and the models carry the limit on their pins.
+
+No table is indexed by the transition at a clock pin. Every arc and the
+clock tree arcs were measured with the sign-off's BUFx2_ASAP7_75t_L on each
+clock port, which gives the transitions below at the clock pins, in ps, as
+read by the netlist sessions of the model check.
+
+.. code-block:: text
+
+   Corner   core_clk   fab_clk
+   SS       105.3      52.4
+   TT       70.6       36.0
+   FF       52.4       27.6
+
+A slower edge at a clock pin delays the whole tree. An OpenSTA session
+with the routed netlist, SPEF and func SDC at SS, with an ideal edge set at
+the clock ports in place of the driving cell, read the earliest and latest
+arrival of the rising clock edge at the block's sinks listed below, in ps.
+
+.. code-block:: text
+
+   Edge at the port   core_clk min   core_clk max   fab_clk min   fab_clk max
+   5 ps               190.42         288.69         107.82        140.98
+   20 ps              192.58         291.85         110.72        144.10
+   80 ps              197.48         298.50         116.88        150.84
+   160 ps             201.28         302.93         120.93        155.31
+   320 ps             205.44         307.20         124.45        159.18
+
+Around the sign-off's transitions the arrivals move by at most 0.11 ps per
+ps (fab_clk between 20 and 80 ps). A clock edge within 20 ps of the
+sign-off's therefore moves every check and clock-to-output arc by less
+than 2.5 ps, inside the 5 ps that the model check allows. The other
+corners were not swept.
+
 The setup arc on core_rst_n and fab_rst_n holds the block's part of the
 reset bound, which is the path from the pin to the first synchroniser stage
 and that stage's setup time, with no clock latency. With the bound of
@@ -289,16 +344,29 @@ is timed as an ordinary setup check, which is pessimistic by the capture
 clock's latency. The reset pins have no hold arc in func mode. In shift
 mode each reset is timed as data and also reaches s_axis_tready through
 the test bypass, so the shift models carry a combinational arc from each
-reset pin to s_axis_tready.
+reset pin to s_axis_tready. That arc is indexed by the transition at the
+reset pin and by the load (input_net_transition and
+total_output_net_capacitance), on the same two axes as the other tables.
+
+The clock tree arcs give the earliest and the latest arrival of each clock
+edge at the block's sinks. OpenSTA reads them in ``report_clock_latency``
+and ``report_clock_skew`` with ``-include_internal_latency``, and
+OpenROAD's clock tree synthesis can take the latest one as the block's
+insertion delay. The check and clock-to-output arcs count from the clock
+pin and already hold the tree, so OpenSTA adds the clock tree arcs to no
+path.
 
 10.2 How the models are built
 -----------------------------
 
 ``write_timing_model`` of the installed OpenROAD and OpenSTA (3.1.0) takes
 only ``-scene``, ``-library_name`` and ``-cell_name``. Its arcs are not
-usable as they stand, for four reasons.
+usable as they stand, for five reasons.
 
-- It sets the SDC's derates aside, so every arc is nominal.
+- It sets the SDC's derates aside, so every arc is nominal, the clock tree
+  arcs included.
+- It writes each setup and hold check as one figure, at the transition
+  of the one driver in the constraints.
 - It writes one clock-to-output arc per output, from the latest path, with
   no early arc and no option for one.
 - It builds each output table from the output driver's own table and
@@ -308,16 +376,28 @@ usable as they stand, for four reasons.
 
 ``make handoff`` therefore takes the cell, the pins, the pin capacitances
 and the load axes from the writer, and measures every figure in the routed
-netlist with SPEF under the block's constraints, derates included. Each
-port is driven by the BUFx2_ASAP7_75t_L of the sign-off and given a delay of
-0 from its own clock. Setup and hold are the worst over the paths from each
-input, per edge. The clock-to-output delay and transition are measured at
-every point of the load axis, earliest and latest, with the SPEF read again
-at each point. The delay of the port driver into the model's pin, measured
-with the writer's pin capacitance, is taken out of every figure, so that
-the chip's own driver delay is not counted twice. The scripts are
+netlist with SPEF under the block's constraints, derates included. Every
+port is given a delay of 0 from its own clock. Setup and hold are the worst
+over the paths from each input, per edge and capture clock, at each point
+of the transition axis. At each point the data inputs take an ideal edge of
+that transition at the port (``set_input_transition``) and no driver, so
+the figures count from the edge at the pin. The arcs from the reset pins to
+s_axis_tready in shift mode are measured in the same way at every point of
+both axes. The axis and the max_transition are read from the kit's
+sequential library of the corner, and the measurement stops if the axis
+does not end at the max_transition.
+
+The clock ports are driven by the BUFx2_ASAP7_75t_L of the sign-off. The
+clock-to-output delay and transition are measured at every point of the
+load axis, earliest and latest, with the SPEF read again at each point. The
+clock tree arcs take the earliest and latest arrival of each clock edge at
+the block's sinks, as ``report_clock_latency -include_internal_latency``
+gives them. The delay of the clock driver into the model's clock pin,
+measured with the writer's pin capacitance, is taken out of every figure,
+so that the chip's own driver delay is not counted twice. The scripts are
 ``flow/handoff_model.tcl``, ``flow/handoff_drive.tcl``,
-``flow/handoff_measure.tcl`` and ``scripts/handoff_liberty.py``.
+``flow/handoff_measure.tcl`` and ``scripts/handoff_liberty.py``, and the
+measured file of each model (``build/handoff/model``) holds every point.
 
 OpenSTA honours the early library for hold. With the late library read for
 both sides, hold at the three output groups read 51 to 66 ps better than
@@ -335,33 +415,67 @@ the sign-off's own port timing. The context session reads the same netlist
 with each reference pin's arrival given as a plain delay from the port's
 clock, the latest for a -max delay and the earliest for a -min delay, as
 OpenSTA takes a reference pin. The model session reads the two libraries in
-that context. The check fails on a missing figure, on a context slack that
-differs from the netlist's by more than 0.5 ps, and on a model slack that is
-more than 5 ps better or 30 ps worse than the netlist's. It also compares
-the input pin capacitance and the output transitions. ``make
-model-check-fault`` shows it failing on a late clock-to-output arc made
-40 ps faster. The results are kept in the run record "Model check of the
-Liberty views".
-
-The release 1.1 views passed at every group, mode and corner. The range
-of the model's slack less the netlist's over the seven port groups is
-listed below, in ps, with the widest transition difference. The input
-capacitances agreed to 0.001 fF.
+that context. The context and model sessions time three contexts, listed
+below. The clock ports keep the sign-off's driver in all of them.
 
 .. code-block:: text
 
-   Mode   Corner   Setup           Hold            Transition
-   func   SS       0.0 to +0.2     0.0             -1.1
-   func   TT       0.0 to +0.1     0.0             -0.8
-   func   FF       0.0 to +0.1     0.0             -0.6
-   shift  SS       0.0 to +0.2     0.0             -1.1
-   shift  FF       0.0 to +0.1     0.0             -0.6
+   Context   Data inputs                                 Outputs
+   base      the sign-off's BUFx2_ASAP7_75t_L            the sign-off's 4 fF
+   driver    BUFx4_ASAP7_75t_R                           geometric mean of the first two load
+                                                         points above 4 fF (8.15 fF)
+   ramp      ideal edge, geometric mean of the last two  geometric mean of the next two load
+             transition points (226.3 ps)                points (16.29 fF)
+
+No table was measured at the driver and ramp contexts. In the driver
+context the largest transition at the pins of each input group lies
+between 15.0 and 16.8 ps at SS and between 6.7 and 7.7 ps at FF, and the
+model session stops if a transition at any data pin falls outside the
+axis. There the netlist in the same context is the reference. In the base context the netlist session is the reference,
+and the context session must agree with it to 0.5 ps.
+
+The check fails on a missing figure and on a model slack that is more than
+5 ps better or 30 ps worse than the reference. It also compares the input
+pin capacitance, the transitions at the input pins and the output
+transitions, and at the base context the earliest and latest clock arrival
+at the block's sinks, which in the model session come from the clock tree
+arcs. ``make model-check-fault`` shows it failing on a late clock-to-output
+arc made 40 ps faster, in each of the three contexts. The results are kept
+in the run record "Model check of the Liberty views".
+
+The release 1.1 views, rebuilt with these tables, passed at every group,
+mode, corner and context. The range of the model's slack less the
+reference over the seven port groups is listed below, in ps, with the
+widest output transition difference. The input capacitances agreed to
+0.001 fF, the transitions at the input pins to 0.2 ps and the clock
+arrivals at the sinks to 0.01 ps.
+
+.. code-block:: text
+
+   Mode   Corner   Context   Setup           Hold            Transition
+   func   SS       base      -0.2 to +0.2    0.0 to +0.7     -1.1
+   func   SS       driver    -0.1 to +0.3    -0.1 to +0.5    +0.4
+   func   SS       ramp      -0.8 to 0.0     0.0             -0.5
+   func   TT       base      -0.1 to +0.1    0.0 to +0.5     -0.8
+   func   TT       driver    -0.1 to 0.0     0.0 to +0.3     +0.2
+   func   TT       ramp      0.0             -0.2 to 0.0     -0.7
+   func   FF       base      -0.1 to +0.1    0.0 to +0.4     -0.6
+   func   FF       driver    -0.1 to 0.0     0.0 to +0.3     -0.2
+   func   FF       ramp      0.0             -0.1 to 0.0     -0.4
+   shift  SS       base      -0.2 to +0.2    0.0 to +0.7     -1.1
+   shift  SS       driver    -0.1 to +0.3    -0.1 to +0.5    +0.4
+   shift  SS       ramp      -0.8 to 0.0     0.0             -0.5
+   shift  FF       base      -0.1 to +0.1    0.0 to +0.4     -0.6
+   shift  FF       driver    -0.1 to 0.0     0.0 to +0.3     -0.2
+   shift  FF       ramp      0.0             -0.1 to 0.0     -0.4
 
 No port group therefore needs flat timing at the chip. The largest
-optimism, +0.2 ps on stream_output setup at SS, comes from the interpolation
-of the load table at the context's 4 fF and lies inside the 5 ps that the
-check allows. The reset ports have no hold check in func mode, in the
-netlist and in the models alike.
+optimism, +0.7 ps on hold at SS, comes from the interpolation of the check
+tables at the sign-off's input edges, and lies inside the 5 ps that the
+check allows. In the ramp context the release 1.1 libraries, whose checks
+were scalar, read tile_input setup 46.2 ps optimistic at func SS. The reset
+ports have no hold check in func mode, in the netlist and in the models
+alike.
 
 11 Caveats
 ==========

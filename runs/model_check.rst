@@ -155,16 +155,137 @@ failed with ``FAIL func_TT: no netlist log``.
    func  SS     tile_ready     setup               439.24    439.24    479.25      +40.0  FAIL optimistic
    model check: FAIL, 1 figures
 
-5 Unchecked
+5 Input transition and clock insertion
+======================================
+
+The models above held each setup and hold check as one figure, measured
+with the sign-off's BUFx2_ASAP7_75t_L, and the writer's nominal clock tree
+arcs. The check compared them at the one context that the tables were
+measured at. The models were then rebuilt with the checks indexed by the
+transition at the data pin, on the kit's constraint axis from 5 to 320 ps,
+with the shift models' arcs from the reset pins to s_axis_tready indexed by
+that transition and the load, and with clock tree arcs from the routed
+tree. The check gained two contexts that no table was measured at, a
+BUFx4_ASAP7_75t_R at the data inputs with loads between two load points,
+and an ideal 226.3 ps edge with loads one interval further up, and it now
+compares the clock arrival at the block's sinks. The method is given in the
+Stresa-MFNR integration datasheet, section 10.
+
+The run was made on the release 1.1 database, the sixth full run's final
+database, in its own build, with two jobs at a time.
+
+.. code-block:: text
+
+   make -j2 handoff
+   make -j2 model-check
+   make model-check-fault
+
+The first ``make -j2 handoff`` rebuilt every view, since the copied final
+database was newer than the views, in 35 minutes 15 seconds. The second,
+after the fix below, re-ran the five measurements and libraries in 31
+minutes 41 seconds, on a machine that other jobs kept near full load. The
+seven transition points add about four minutes to each measurement. The 15
+sessions of the check ran as two make calls at one job each beside the last
+measurement (677 s for the four models at func and shift SS, 174 s for
+shift FF), and ``make -j2 model-check`` then found them up to date, wrote
+``runs/model_check.txt`` and passed. The context session now takes about
+two minutes, since it reads the SPEF again for each context.
+``make model-check-fault`` passed, that is, the check failed on the planted
+arc in each of the three contexts and on nothing else.
+
+The measured files hold every point. Between 10 and 320 ps the checks at
+func SS move by up to 64.7 ps (scan_in[12] fall setup), and between 5 and
+10 ps by up to 2.04 ps (scan_in[10] rise setup). The clock tree arcs of
+func SS changed as follows, in ps, rise edge. The measured figures are the
+earliest and latest sink arrival with the block's derates, less the clock
+driver's delay into the model's pin.
+
+.. code-block:: text
+
+   Arc                            Writer    Measured
+   core_clk min_clock_tree_path   199.64    193.08
+   core_clk max_clock_tree_path   273.71    295.48
+   fab_clk min_clock_tree_path    112.22    111.19
+   fab_clk max_clock_tree_path    133.00    147.78
+
+The release 1.1 libraries of func SS were read into the new check, with
+the transition axis added to their header so that the check could place
+its contexts, and compared with the rebuilt libraries in the same netlist
+and context sessions. The failing groups are listed below, model less
+reference in ps.
+
+.. code-block:: text
+
+   Context   Group          Check                 Release 1.1 model   Rebuilt model
+   ramp      tile_input     setup                 +46.2 FAIL          +0.0 pass
+   ramp      tile_input     hold                  -45.6 FAIL          +0.0 pass
+   ramp      stream_ready   setup                 +45.9 FAIL          0.0 pass
+   ramp      scan_input     setup                 +50.6 FAIL          0.0 pass
+   ramp      reset          setup                 +49.8 FAIL          -0.0 pass
+   base      clock_tree     core_clk rise max     -21.8 FAIL          0.0 pass
+   base      clock_tree     core_clk fall max     -26.3 FAIL          0.0 pass
+   base      clock_tree     fab_clk rise max      -14.8 FAIL          0.0 pass
+
+The release 1.1 model passed at the driver context, whose largest pin
+transitions (13.4 to 16.8 ps at SS by group) lie close to the sign-off's,
+and failed 14 figures in all. With a slow edge its scalar checks were
+optimistic for setup by the port buffers' extra delay, and its nominal
+clock tree arcs read the latest sink up to 26.3 ps early.
+
+The first run of the new check failed in shift mode. The arcs from the
+reset pins to s_axis_tready were still indexed by the load alone, and at
+the ramp context tile_ready and reset setup read 47.3 ps optimistic at SS
+and 24.2 ps at FF. Those arcs were then measured over both axes, and the
+run above followed.
+
+The rebuilt models passed at every group, mode, corner and context. The
+range of the model's slack less the reference over the seven port groups
+is summarised below in ps from ``runs/model_check.txt``, with the widest
+output transition difference. The input capacitances agreed to 0.001 fF,
+the transitions at the input pins to 0.2 ps, and the clock arrivals at
+the sinks to 0.01 ps at every mode and corner.
+
+.. code-block:: text
+
+   Mode   Corner   Context   Setup           Hold            Transition
+   func   SS       base      -0.2 to +0.2    0.0 to +0.7     -1.1
+   func   SS       driver    -0.1 to +0.3    -0.1 to +0.5    +0.4
+   func   SS       ramp      -0.8 to 0.0     0.0             -0.5
+   func   TT       base      -0.1 to +0.1    0.0 to +0.5     -0.8
+   func   TT       driver    -0.1 to 0.0     0.0 to +0.3     +0.2
+   func   TT       ramp      0.0             -0.2 to 0.0     -0.7
+   func   FF       base      -0.1 to +0.1    0.0 to +0.4     -0.6
+   func   FF       driver    -0.1 to 0.0     0.0 to +0.3     -0.2
+   func   FF       ramp      0.0             -0.1 to 0.0     -0.4
+   shift  SS       base      -0.2 to +0.2    0.0 to +0.7     -1.1
+   shift  SS       driver    -0.1 to +0.3    -0.1 to +0.5    +0.4
+   shift  SS       ramp      -0.8 to 0.0     0.0             -0.5
+   shift  FF       base      -0.1 to +0.1    0.0 to +0.4     -0.6
+   shift  FF       driver    -0.1 to 0.0     0.0 to +0.3     -0.2
+   shift  FF       ramp      0.0             -0.1 to 0.0     -0.4
+
+At the base context hold at the input groups now reads up to 0.7 ps
+optimistic at SS (stream_ready 51.80 against 51.07 ps at func SS), where the
+scalar arcs read 0.0. The sign-off's edges of 9 to 14 ps fall between the
+5, 10 and 20 ps points, and the tables are read there by interpolation. The fault run's table read as
+follows.
+
+.. code-block:: text
+
+   func  SS     base    tile_ready     setup                     438.88    438.88    478.89      +40.0  FAIL optimistic
+   func  SS     driver  tile_ready     setup                          -    428.18    468.19      +40.0  FAIL optimistic
+   func  SS     ramp    tile_ready     setup                          -    407.49    447.53      +40.0  FAIL optimistic
+   model check: FAIL, 3 figures
+
+6 Unchecked
 ===========
 
-Only the release views were checked. The arcs are measured in the same
-netlist and SPEF that the check times, so the close agreement is expected.
-What the check shows is that the libraries are complete, that the early one
-is read for hold, that the context equals the sign-off's and that the
-reset bound survives. The outputs were compared at the sign-off's 4 fF and
-the inputs with its BUFx2_ASAP7_75t_L drive only. The other load points,
-other input transitions and the nominal clock tree arcs were not compared.
+Only the release 1.1 database was checked. The clock pins' transition
+indexes no table, and the clock ports kept the sign-off's driver in every
+context, so a chip clock edge away from the sign-off's is covered only by
+the sweep at func SS in the datasheet. The check's contexts vary the data
+inputs and the output loads together, so each context tests both at once.
 No shift model at TT was built. The min_delay_flag attribute of Liberty
 was not tried. No chip netlist has read the models, so the derate setting
-on the instance was tried only in the check's own context.
+on the instance and the pins' max_transition were tried only in the check's
+own context.

@@ -1055,9 +1055,10 @@ The rule is as follows.
 - Count. About 1% of the block's logic instances are spares.
 - Grid. Group centres lie on a grid of 8 columns by 5 lines over the core
   (about 35 um apart), and a point that falls under a macro or within its
-  2 um halo is dropped. Every free row site farther than 26 um from a
-  centre then gets a group of its own, which covers the channels between the
-  sum-store macros and the strips beside them. No placed logic cell lies
+  2 um halo is dropped. The free rows are then sampled every 2 um along
+  every eighth row, and a sample farther than 26 um from every centre gets
+  a group of its own, which covers the channels between the sum-store
+  macros and the strips beside them. No placed logic cell lies
   more than 30 um from a group centre, and every unit's region holds a
   group.
 - Ties. Every input of a group is tied low through one of the group's two
@@ -1072,6 +1073,15 @@ The rule is as follows.
 - Protection. Spares and their tie nets are dont_touch, so no resizing,
   buffering, threshold swap, hold repair or dead-logic removal touches
   them, and they keep their place through every legalisation.
+
+The spares are layout cells, like the taps, and the sign-off reads them as
+such. The size check counts the synthesised netlist, which has no spares.
+Equivalence and the RTL comparison prove the outputs, registers and macro
+inputs of the synthesised netlist, and a spare reaches none of them, so the
+proof leaves it out. The structure check finds no undriven net, since every
+spare input is tied and every spare output is left without a net.
+Placement, power and IR drop count the spares with every other cell. No
+sign-off entry names them.
 
 ``scripts/spare_grid.py`` (``make spare-grid``) checks the rule on the final
 database: the share, each group's contents and ties, open outputs, fixed

@@ -294,6 +294,7 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
+set move_reach [expr {10 * [$block getDbUnitsPerMicron]}]
 set port_names [port_registers]
 set port_list [open [file join $::env(FLOW_REPORTS) eco_port_registers.rpt] w]
 set clock_moves 0
@@ -320,6 +321,23 @@ foreach clock {core_clk fab_clk} {
         break
       }
       set upstream [[$buffer findITerm A] getNet]
+
+      # The register joins the upstream net only where that net's driver
+      # stands within 10 um of it. A net driven from far away gives the new
+      # branch a long wire, whose delay and slew after routing undo the move
+      # and whose load delays the rest of the tree.
+      set upstream_driver [clock_driver $upstream]
+      if {$upstream_driver eq "NULL"} {
+        break
+      }
+      lassign [$inst getLocation] register_x register_y
+      lassign [$upstream_driver getLocation] driver_x driver_y
+      if {hypot($register_x - $driver_x, $register_y - $driver_y) > $move_reach} {
+        puts [format "Port register %s: %.1f ps against a %s mean of %.1f ps, kept, since %s is driven %.1f um away" \
+          [$inst getName] [clock_arrival $inst] $clock $mean [$upstream getName] \
+          [expr {hypot($register_x - $driver_x, $register_y - $driver_y) / [$block getDbUnitsPerMicron]}]]
+        break
+      }
       puts [format "Port register %s: %.1f ps against a %s mean of %.1f ps, clock moved to %s" \
         [$inst getName] [clock_arrival $inst] $clock $mean [$upstream getName]]
       foreach net [list $leaf $upstream] {

@@ -18,7 +18,9 @@ four-state reset simulation, and change the plan's clock gating and reset
 rules. Rows C1 to C3 come from the full runs and change the plan's size,
 sum-store placement and clock structure. Rows H1 to H3 come from reading
 the release 1.0 hand-off as chip integration would, and change the timing
-models and the routed ECO. Each fix is now in the Stresa-MFNR burst merge
+models and the routed ECO. Rows E1 to E4 come from reading release 1.1 in
+the same way, and add spare cells, the metal-only ECO and port transition
+limits, and index the models by input transition. Each fix is now in the Stresa-MFNR burst merge
 specification or the Stresa-MFNR interface specification, at the section
 given. The findings are listed below.
 
@@ -268,6 +270,52 @@ given. The findings are listed below.
        register in the fan-in of a constrained output, with test_mode and
        scan_en at 0, against the mean of all the clock's registers.
      - ECO report counts, sign-off clocks check (sixth full run)
+   * - E1
+     - The block has no spare cells, and the routed ECO adds, moves and
+       resizes cells and swaps thresholds. A fix after tape-out then changes
+       the base layers, so every mask must be made again.
+     - high
+     - 41 fixed groups of 23 spare cells, 943 in all (1.0% of the logic),
+       are placed on a grid before global placement, inputs tied, outputs
+       open, dont_touch and off the scan chains (specification, section
+       9.1).
+     - make spare-grid and spare-grid-fault, sign-off placement, structure
+       and equivalence with the spares in (seventh full run)
+   * - E2
+     - No stage can make a change with metal alone, so the spares cannot be
+       shown to serve. A drill that leaves even one cell moved, flipped or
+       swapped is not metal-only.
+     - high
+     - A metal-only ECO stage connects spare and tie cells and routes only
+       the changed nets, and a drill (tile parity on m_axis_tuser[11]) is
+       built with it and compared with the release shape for shape below
+       M1 and instance for instance (specification, sections 9.2 and 9.3).
+     - make drill targets with their failing cases, the drill's sign-off
+       run (runs/metal_eco_drill.rst)
+   * - E3
+     - No SDC limits a port's transition, so the sign-off never judges one.
+       scan_out switched in 393 ps at SS, over the 320 ps limit of every
+       receiving cell, because each port buffer sat beside its chain's last
+       flop 79 to 248 um from the pin. m_axis_tdata was driven by INVx1
+       cells 35 um from the east edge and switched in 210 ps.
+     - medium
+     - Every output gets its own buffer at its pin (BUFx4 on the streams,
+       BUFx2 on scan_out), fixed and dont_touch. The SDCs limit the
+       transition of the output stream and tile_ready to 80 ps and of
+       scan_out to 200 ps (integration datasheet, section 5).
+     - sign-off electrical check in both modes at every corner, make
+       model-check transition rows (seventh full run)
+   * - E4
+     - The models' setup and hold were single values measured with a BUFx2
+       driver. With a 226 ps input edge the release 1.1 func SS model was
+       46.2 ps optimistic on tile_input setup, and model-check compared
+       only at the context that the tables were measured at.
+     - medium
+     - Every input check is a table over the pin's transition, 5 to 320
+       ps, measured in the routed netlist, and model-check also compares at
+       two contexts that no table point holds (integration datasheet,
+       section 10).
+     - make model-check and model-check-fault (seventh full run)
 
 2 Coverage
 ==========

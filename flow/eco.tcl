@@ -280,6 +280,44 @@ proc clock_arrival {inst} {
   get_property [get_pins [$inst getName]/CLK] arrival_max_rise
 }
 
+# One step up the tree takes a register from its leaf net to the net at its
+# leaf buffer's input. The step is taken only where that buffer drives at
+# least one more register and where the upstream net's driver stands within
+# the reach of the register. A net driven from far away gives the new branch
+# a long wire, whose delay and slew after routing undo the move and whose
+# load delays the rest of the tree.
+proc clock_step_nets {inst reach} {
+  set leaf   [[$inst findITerm CLK] getNet]
+  set buffer [clock_driver $leaf]
+  if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]] || [llength [$leaf getITerms]] < 3} {
+    return {}
+  }
+  set upstream [[$buffer findITerm A] getNet]
+  set driver   [clock_driver $upstream]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] driver_x driver_y
+  if {hypot($x - $driver_x, $y - $driver_y) > $reach} {
+    return {}
+  }
+  list $leaf $upstream
+}
+
+# The nets keep their first pin lists for the route.
+proc clock_step {inst nets} {
+  upvar 1 moved_nets moved_nets
+  foreach net $nets {
+    if {![dict exists $moved_nets $net]} {
+      dict set moved_nets $net [net_pins $net]
+    }
+  }
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [lindex $nets 1]
+}
+
 # The mean is taken over every register of the clock, macros aside, as
 # sign-off takes it.
 set clock_registers [dict create core_clk {} fab_clk {}]
@@ -312,41 +350,15 @@ foreach clock {core_clk fab_clk} {
   set mean [expr {$total / [llength [dict get $clock_registers $clock]]}]
   foreach inst $members {
     for {set step 0} {$step < 3 && [clock_arrival $inst] - $mean > 30.0} {incr step} {
-      set clock_pin [$inst findITerm CLK]
-      set leaf [$clock_pin getNet]
-      set buffer [clock_driver $leaf]
-      # A buffer left without sinks would drive nothing, so it keeps its
-      # last register.
-      if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]] || [llength [$leaf getITerms]] < 3} {
-        break
-      }
-      set upstream [[$buffer findITerm A] getNet]
-
-      # The register joins the upstream net only where that net's driver
-      # stands within 10 um of it. A net driven from far away gives the new
-      # branch a long wire, whose delay and slew after routing undo the move
-      # and whose load delays the rest of the tree.
-      set upstream_driver [clock_driver $upstream]
-      if {$upstream_driver eq "NULL"} {
-        break
-      }
-      lassign [$inst getLocation] register_x register_y
-      lassign [$upstream_driver getLocation] driver_x driver_y
-      if {hypot($register_x - $driver_x, $register_y - $driver_y) > $move_reach} {
-        puts [format "Port register %s: %.1f ps against a %s mean of %.1f ps, kept, since %s is driven %.1f um away" \
-          [$inst getName] [clock_arrival $inst] $clock $mean [$upstream getName] \
-          [expr {hypot($register_x - $driver_x, $register_y - $driver_y) / [$block getDbUnitsPerMicron]}]]
+      set nets [clock_step_nets $inst $move_reach]
+      if {![llength $nets]} {
+        puts [format "Port register %s: %.1f ps against a %s mean of %.1f ps, kept" \
+          [$inst getName] [clock_arrival $inst] $clock $mean]
         break
       }
       puts [format "Port register %s: %.1f ps against a %s mean of %.1f ps, clock moved to %s" \
-        [$inst getName] [clock_arrival $inst] $clock $mean [$upstream getName]]
-      foreach net [list $leaf $upstream] {
-        if {![dict exists $moved_nets $net]} {
-          dict set moved_nets $net [net_pins $net]
-        }
-      }
-      $clock_pin disconnect
-      $clock_pin connect $upstream
+        [$inst getName] [clock_arrival $inst] $clock $mean [[lindex $nets 1] getName]]
+      clock_step $inst $nets
       incr clock_moves
     }
   }
@@ -355,6 +367,50 @@ foreach clock {core_clk fab_clk} {
 }
 close $port_list
 lappend summary "Port-register clock moves: $clock_moves"
+
+# ----------------------------------------------------------------------------
+# Latest sinks
+# ----------------------------------------------------------------------------
+
+# The tree's latest core_clk sinks read up to 350.2 ps at SS on the routed
+# database with spare cells, against the 350 ps insertion limit. They sit
+# in whole gated groups, so moving them up the tree would load the gate
+# with every register of the group. Each leaf buffer that drives a register
+# later than 345 ps here (about 3 ps below the final database's SS figure)
+# is upsized once instead, which takes a few ps off its own delay.
+set late_limit 345.0
+set stronger {
+  BUFx2  BUFx4f  BUFx3  BUFx4f  BUFx4  BUFx6f  BUFx4f BUFx6f  BUFx5 BUFx6f
+  BUFx6f BUFx8   BUFx8  BUFx12f BUFx10 BUFx12f BUFx12 BUFx12f BUFx12f BUFx16f
+}
+set late_buffers [dict create]
+set late_registers 0
+foreach inst [dict get $clock_registers core_clk] {
+  if {[clock_arrival $inst] <= $late_limit} {
+    continue
+  }
+  incr late_registers
+  set buffer [clock_driver [[$inst findITerm CLK] getNet]]
+  if {$buffer ne "NULL"} {
+    dict set late_buffers [$buffer getName] $buffer
+  }
+}
+set late_resizes 0
+dict for {name buffer} $late_buffers {
+  if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} [[$buffer getMaster] getName] -> size suffix]
+      || ![dict exists $stronger $size]} {
+    continue
+  }
+  set master [[ord::get_db] findMaster [dict get $stronger $size]$suffix]
+  if {$master eq "NULL"} {
+    continue
+  }
+  puts "Late leaf $name: [[$buffer getMaster] getName] to [$master getName]"
+  $buffer swapMaster $master
+  incr late_resizes
+}
+lappend summary [format "Late leaf buffers upsized: %d, driving %d registers over %.0f ps" \
+  $late_resizes $late_registers $late_limit]
 
 # ----------------------------------------------------------------------------
 # Slew and hold repair

@@ -167,8 +167,30 @@ set edge_time [$clock time rise]
 # Register clock pins come from the timer. A macro pin counts as a clock pin
 # when a setup or hold check hangs from it, because fakeregfile_64x64/wclk
 # launches nothing and all_registers leaves it out.
+# A spare register whose clock is tied to its group's tie cell is no sink.
+proc tied_spare {pin} {
+  if {![string match spare_* [get_full_name [$pin instance]]]} {
+    return 0
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set sinks [dict create]
+set tied_spares 0
 foreach pin [all_registers -clock_pins] {
+  if {[tied_spare $pin]} {
+    incr tied_spares
+    continue
+  }
   dict set sinks [get_full_name $pin] $pin
 }
 set register_pins [dict size $sinks]
@@ -287,6 +309,7 @@ lappend lines [format "%-20s %d, %d of them in the clock network" "drivers witho
 lappend lines [format "%-20s %s" "arrivals" "late, rising edge, from the $clock_name port"]
 lappend lines [format "%-20s %d (%d register, %d more on macros)" \
                  "clock pins" [expr {$register_pins + $macro_pins}] $register_pins $macro_pins]
+lappend lines [format "%-20s %d" "tied spare registers" $tied_spares]
 lappend lines [format "%-20s %d" "on other clocks" $other_domain]
 lappend lines [format "%-20s %d of %d" "$clock_name sinks" $sink_count $expected]
 lappend lines [format "%-20s %.1f ps" "port arrival" $port_time]

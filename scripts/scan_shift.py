@@ -152,8 +152,10 @@ def survey_netlist(path, chains):
             raise Disagreement(f"{path}: {port} is {width} bits wide, "
                                f"{len(chains)} chains in the table")
 
-    # Full scan: every scan flop is on exactly one chain.
-    scan_flops = {name for name, master in names.items() if master.startswith("SDF")}
+    # Full scan: every scan flop is on exactly one chain. Spare registers
+    # stay off the chains.
+    scan_flops = {name for name, master in names.items()
+                  if master.startswith("SDF") and not name.lstrip("\\").startswith("spare_")}
     listed = set()
     for index, chain in enumerate(chains):
         for instance in chain["members"]:

@@ -21,7 +21,7 @@ swapped = 0
 for index, inst in enumerate(block.getInsts()):
     name = inst.getMaster().getName()
     match = re.match(r"^(.*_ASAP7_75t_)(R|L)$", name)
-    if index % 3 or not match or re.match(r"^(TAPCELL|FILLER|DECAP)", name):
+    if index % 3 or not match or re.match(r"^(TAPCELL|FILLER|DECAP)", name) or inst.isDoNotTouch():
         continue
     master = database.findMaster(match.group(1) + "SL")
     if master is not None:

@@ -149,7 +149,8 @@ proc route_changed_nets {route_nets drc_report} {
 # ----------------------------------------------------------------------------
 
 # Spares are named spare_gNN_<kind>_<index>, and every input of a group is
-# tied to the net of its TIELO cell (spare_gNN_low).
+# tied to the net of one of its TIELO cells (spare_gNN_low or
+# spare_gNN_low_<index>).
 proc spare_kind {inst} {
   if {[regexp {^spare_g\d+_([a-z0-9]+)_\d+$} [$inst getName] -> kind]} {
     return $kind
@@ -192,7 +193,7 @@ proc spare_free {inst} {
   regexp {^(spare_g\d+)_} [$inst getName] -> group
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
-      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "${group}_low"} {
+      if {[$iterm getNet] eq "NULL" || ![regexp "^${group}_low(_\\d+)?\$" [[$iterm getNet] getName]]} {
         return 0
       }
     } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {

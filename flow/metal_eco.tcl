@@ -19,7 +19,6 @@ proc func_timing {label} {
   set test_controls [get_ports {test_mode scan_en}]
   set_case_analysis 0 $test_controls
   set lines [timing_lines $label]
-  set ::func_slews [sta::max_slew_violation_count]
   unset_case_analysis $test_controls
   return $lines
 }
@@ -27,7 +26,7 @@ proc func_timing {label} {
 read_spef -corner slow $::env(METAL_ECO_SPEF)
 read_spef -corner fast $::env(METAL_ECO_SPEF)
 set summary [func_timing "Release, extracted (func)"]
-set release_slews $func_slews
+set release_slews [sta::max_slew_violation_count]
 
 # ----------------------------------------------------------------------------
 # Placement record
@@ -303,8 +302,8 @@ foreach scene {slow fast} {
     }
   }
 }
-if {$func_slews > $release_slews} {
-  lappend misses "slew ($func_slews violations, $release_slews in the release)"
+if {[sta::max_slew_violation_count] > $release_slews} {
+  lappend misses "slew ([sta::max_slew_violation_count] violations, $release_slews in the release)"
 }
 unset_case_analysis $test_controls
 if {[llength $misses] > 0} {

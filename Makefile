@@ -592,3 +592,85 @@ drill-power-sources-check: $(PDN_ODB)
 
 clean:
 	rm -rf build/*
+
+# --------------------------------------------------------------------------
+# Metal-only ECO
+# --------------------------------------------------------------------------
+
+.PHONY: drill-layout drill-base-layers drill-base-layers-fault drill-instances \
+        drill-instances-fault drill-wires
+
+# The release files are named by relative paths, which the flow's rules do
+# not match, so these targets never start the flow.
+METAL_RELEASE_ODB ?= build/flow/final.odb
+METAL_RELEASE_GDS ?= build/flow/final.gds
+METAL_CHANGE      ?= eco/drill/change.tcl
+METAL_THREADS     ?= 4
+METAL_DIR         := build/drill
+METAL_RESULTS      = $(FLOW_BUILD)/orfs/results/asap7/stresa_mfnr/drill
+
+# The stage runs as a flow variant of its own, so the GDS merge finds the
+# DEF in the folder that its layer map expects.
+METAL_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
+             DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=$(METAL_THREADS) FLOW_VARIANT=drill
+
+$(METAL_DIR)/release.spef: $(METAL_RELEASE_ODB) flow/extract.tcl
+	mkdir -p $(@D)
+	$(METAL_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=metal_eco_extract \
+	    STAGE_INPUT=$(abspath $<) STAGE_OUTPUT=$(abspath $@) FLOW_REPORTS=$(abspath $(METAL_DIR))/reports
+
+$(METAL_DIR)/final.odb $(METAL_DIR)/final.v $(METAL_DIR)/final.def &: $(METAL_RELEASE_ODB) $(METAL_DIR)/release.spef \
+                 flow/metal_eco.tcl flow/eco_common.tcl $(METAL_CHANGE)
+	mkdir -p $(METAL_RESULTS)
+	time $(METAL_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=metal_eco \
+	    STAGE_INPUT=$(abspath $<) STAGE_OUTPUT=$(abspath $(METAL_DIR))/final.odb \
+	    FLOW_REPORTS=$(abspath $(METAL_DIR))/reports ECO_CHANGE=$(abspath $(METAL_CHANGE)) \
+	    METAL_ECO_SPEF=$(abspath $(METAL_DIR))/release.spef FINAL_DEF=$(METAL_RESULTS)/6_final.def \
+	    SCAN_CHAINS_FILE=$(FLOW_BUILD)/scan_chains.tsv SCAN_ORDER_FILE=$(FLOW_BUILD)/scan_order.tsv
+	cp $(METAL_RESULTS)/6_final.def $(METAL_DIR)/final.def
+
+$(METAL_DIR)/final.gds: $(METAL_DIR)/final.def
+	time $(METAL_ORFS) do-gds
+	cp $(METAL_RESULTS)/6_final.gds $@
+
+drill-layout: $(METAL_DIR)/final.odb $(METAL_DIR)/final.gds
+
+# Every layer below M1 must hold the same flat shapes in both GDS files.
+BASE_LAYERS = $(KLAYOUT_PYTHON) scripts/base_layers.py
+
+drill-base-layers: $(METAL_RELEASE_GDS) $(METAL_DIR)/final.gds
+	$(BASE_LAYERS) $^ | tee $(METAL_DIR)/base_layers.log; test $${PIPESTATUS[0]} -eq 0
+
+# One inverter moved by a site in a copy of the drill's GDS must fail the
+# check on the base layers.
+drill-base-layers-fault: $(METAL_RELEASE_GDS) $(METAL_DIR)/final.gds
+	mkdir -p $(METAL_DIR)/fault
+	$(KLAYOUT_PYTHON) tests/faults/moved_cell_gds.py $(METAL_DIR)/final.gds $(METAL_DIR)/fault/moved_cell.gds
+	status=0; $(BASE_LAYERS) $(METAL_RELEASE_GDS) $(METAL_DIR)/fault/moved_cell.gds \
+	    > $(METAL_DIR)/fault/moved_cell.log || status=$$?; \
+	    cat $(METAL_DIR)/fault/moved_cell.log; test $$status -eq 1
+	grep -q '^FAIL 7/0 Gate drawing' $(METAL_DIR)/fault/moved_cell.log
+	grep -q '^base layers: FAIL' $(METAL_DIR)/fault/moved_cell.log
+
+ECO_INSTANCES = $(OPENROAD_PYTHON) scripts/eco_instances.py
+
+drill-instances: $(METAL_RELEASE_ODB) $(METAL_DIR)/final.odb
+	$(ECO_INSTANCES) $^ --report $(METAL_DIR)/instances.txt
+
+# One cell given its SLVT twin in a copy of the drill's database must fail
+# the check on that cell alone.
+drill-instances-fault: $(METAL_RELEASE_ODB) $(METAL_DIR)/final.odb
+	mkdir -p $(METAL_DIR)/fault
+	cell=$$($(OPENROAD_PYTHON) tests/faults/slvt_twin.py $(METAL_DIR)/final.odb $(METAL_DIR)/fault/slvt_twin.odb | tail -n 1); \
+	    echo "SLVT twin on $$cell"; test -n "$$cell" || exit 1; \
+	    status=0; $(ECO_INSTANCES) $(METAL_RELEASE_ODB) $(METAL_DIR)/fault/slvt_twin.odb \
+	    > $(METAL_DIR)/fault/slvt_twin.log 2>&1 || status=$$?; \
+	    cat $(METAL_DIR)/fault/slvt_twin.log; test $$status -eq 1 && \
+	    grep -q "^changed $$cell master: " $(METAL_DIR)/fault/slvt_twin.log && \
+	    grep -q '^eco instances: 0 missing, 0 added, 1 changed$$' $(METAL_DIR)/fault/slvt_twin.log
+
+# Only the nets that the change connected may have other wires.
+drill-wires: $(METAL_RELEASE_ODB) $(METAL_DIR)/final.odb
+	status=0; $(ECO_WIRES) $^ --report $(METAL_DIR)/wires.txt > $(METAL_DIR)/wires.log 2>&1 || status=$$?; \
+	    cat $(METAL_DIR)/wires.log; test $$status -eq 0
+	grep -q '^eco wires: 0 neighbours' $(METAL_DIR)/wires.log

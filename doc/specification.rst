@@ -1149,3 +1149,73 @@ m_axis_tuser[11] is not a constant output there. The layout is compared
 with the release database, and its ports, placement, base layers, pins,
 pin order and outline must not change. The clock tree is not held, because
 the spare register becomes a new core_clk sink.
+
+9.2 Metal-only ECO stage
+------------------------
+
+A metal-only ECO changes the function of a released block by wiring the
+spare cells of section 9.1, so that only the masks from M1 up are made
+again. The stage (``flow/metal_eco.tcl``) reads the release database, the
+release's own extraction and a change script (``ECO_CHANGE``). It writes
+``final.odb``, ``final.def``, ``final.v`` and ``final.spef`` of the new
+layout, and ``final.gds`` is merged from that DEF by the flow's own GDS
+step, in a flow variant of its own. ``make drill-layout`` runs it for the
+change in ``eco/drill/change.tcl`` into ``build/drill``, from
+``build/flow/final.odb`` unless ``METAL_RELEASE_ODB`` names another
+release.
+
+The change script may create nets, disconnect pins and connect pins of
+spare cells, tie cells and existing logic, and nothing else. No instance
+may be added, removed, moved, flipped, resized or given another threshold,
+and that includes fillers, tap cells and decaps. A spare is free while its
+outputs are open and its inputs are on one of its group's tie nets, and
+each gate of the change takes the nearest free spare of its kind to the
+pins that it joins. A spare register is taken by the centre of the clock
+leaf that it joins, because every sink of that leaf is delayed by the wire
+that the new sink adds. The stage compares the master, location,
+orientation and placement status of every instance with the release after
+the change, after mending and before it writes the database, and stops on
+any difference.
+
+Slew and hold are mended with spare buffers only, on placement estimates
+of the changed nets. The estimates read low on the scratch run of the
+stage (325 ps of slew where the extraction found 448, and 10.7 ps of hold
+where it found -8.0), so the margins are wide. The rules are listed below.
+
+.. code-block:: text
+
+   Check                               Limit                      Mend
+   load slew of a changed net          240 ps (320 ps less 25%)   a spare BUFx4 takes the loads that the
+                                                                  change added to the net
+   hold at a data pin on a changed     20 ps                      spare BUFx2 cells in front of the pin, one
+   net                                                            at a time while setup keeps 100 ps
+
+Only the changed nets are routed. Every other routed net is held as
+special wiring (its paths and the router's patches) during incremental
+global and detailed routing, as in the 13_eco stage, and gets its own wire
+back afterwards. Timing in the func mode is reported at SS and FF from the
+release's extraction before the change and from the stage's own extraction
+after the route. The stage fails when either corner then misses setup or
+hold, or when there are more slew violations than in the release, with
+its files written for the diagnosis.
+
+The checks below compare the ECO's files with the release. Each has a
+failing case that the Makefile builds.
+
+.. code-block:: text
+
+   Target                    Proves                                         Failing case
+   drill-base-layers         every layer of the kit's layer properties      one inverter moved by a site
+                             below M1 and outside the metal stack, and      in a copy of the ECO's GDS
+                             every layer that they do not name, holds the
+                             same flattened shapes in both GDS files
+   drill-instances           every release instance is in the ECO database  one cell swapped to its SLVT
+                             with the same master, location, orientation    twin in a copy of the ECO's
+                             and status, and none is added                  database
+   drill-wires               only the nets whose pins the change moved have eco-wires-fault (a stub on one
+                             other wires, and no neighbour is routed again  held net)
+
+Together they show that the base masks are unchanged and that the wiring
+differs only on the changed nets. They do not prove the new function,
+which the sign-off's equivalence and simulation groups check on the ECO's
+netlist, and a spare register joined by a change is off the scan chains.

@@ -17,13 +17,14 @@ set units [$block getDbUnitsPerMicron]
 # Groups
 # ----------------------------------------------------------------------------
 
-# Three groups at different distances from the output stream, with one
-# group short of NOR2 and inverter spares, so a change must reach into the
-# next group.
+# Four groups at different distances from the output stream, one of them by
+# the drain's output registers, and one short of NOR2 and inverter spares,
+# so a change must reach into another group.
 set groups {
   01 {272.0 76.0} {inv1 2 inv2 1 buf2 2 buf4 1 nand2 1 nor2 1 aoi21 1 oai21 1 xor2 1 xnor2 1 and2 1 ao21 1 dff 1 icg 1}
   02 {255.0 86.0} {inv1 2 inv2 1 buf2 2 buf4 1 nand2 2 nor2 2 aoi21 1 oai21 1 xor2 1 xnor2 1 and2 1 ao21 1 dff 1 icg 1}
   03 {140.0 40.0} {inv1 2 inv2 1 buf2 2 buf4 1 nand2 2 nor2 2 aoi21 1 oai21 1 xor2 1 xnor2 1 and2 1 ao21 1 dff 1 icg 1}
+  04 {185.0 80.0} {inv1 2 inv2 1 buf2 2 buf4 1 nand2 2 nor2 2 aoi21 1 oai21 1 xor2 1 xnor2 1 and2 1 ao21 1 dff 1 icg 1}
 }
 
 set masters {

@@ -1195,9 +1195,11 @@ special wiring (its paths and the router's patches) during incremental
 global and detailed routing, as in the 13_eco stage, and gets its own wire
 back afterwards. Timing in the func mode is reported at SS and FF from the
 release's extraction before the change and from the stage's own extraction
-after the route. The stage fails when either corner then misses setup or
-hold, or when there are more slew violations than in the release, with
-its files written for the diagnosis.
+after the route. The stage fails, with its files written for the
+diagnosis, on a setup or hold miss at either corner that is new or worse
+than the release's, and on more slew violations than the release has. A
+release that already misses is judged against its own figure, because a
+metal-only change cannot repair it.
 
 The checks below compare the ECO's files with the release. Each has a
 failing case that the Makefile builds.

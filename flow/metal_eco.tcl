@@ -27,6 +27,15 @@ read_spef -corner slow $::env(METAL_ECO_SPEF)
 read_spef -corner fast $::env(METAL_ECO_SPEF)
 set summary [func_timing "Release, extracted (func)"]
 set release_slews [sta::max_slew_violation_count]
+set test_controls [get_ports {test_mode scan_en}]
+set_case_analysis 0 $test_controls
+set release_worst [dict create]
+foreach scene {slow fast} {
+  foreach delay {max min} {
+    dict set release_worst "$scene $delay" [worst_of $scene $delay]
+  }
+}
+unset_case_analysis $test_controls
 
 # ----------------------------------------------------------------------------
 # Placement record
@@ -290,16 +299,17 @@ report_checks -scenes fast -path_delay min -through $loads -group_path_count 6 -
   -fields {slew capacitance} >> $report
 unset_case_analysis $test_controls
 
-# The stage fails on a timing miss or a new slew violation after the
-# route, with its files written for the diagnosis.
+# The stage fails on a timing miss that the release did not have, on a
+# miss worse than the release's, or on a new slew violation, with its files
+# written for the diagnosis. A release that already misses is judged
+# against its own figure, since a metal-only change cannot repair it.
 set test_controls [get_ports {test_mode scan_en}]
 set_case_analysis 0 $test_controls
 set misses {}
-foreach scene {slow fast} {
-  foreach delay {max min} {
-    if {[worst_of $scene $delay] < 0.0} {
-      lappend misses "$scene $delay"
-    }
+dict for {check before} $release_worst {
+  set after [worst_of {*}$check]
+  if {$after < 0.0 && $after < $before} {
+    lappend misses [format "%s %.1f ps against %.1f ps in the release" $check $after $before]
   }
 }
 if {[sta::max_slew_violation_count] > $release_slews} {

@@ -17,21 +17,23 @@ release 1.1 final database by ``tests/metal_eco/scratch_spares.tcl``, which
 removes fillers and places spare groups in the freed sites (three groups in
 scratch 1, four in scratch 2), with their tie nets routed and every other
 wire held. The third was the development database with the spare grid of
-section 9.1 and a buffer at every output port (section 3).
+section 9.1 and a buffer at every output port.
 
 2 Change
 ========
 
-The change script traces its taps from the netlist. On every database it
-found the register and reset below, so the reset tap is the active-low
-form and takes a spare inverter, as the mapping expects.
+The change script traces its taps from the netlist. It found these
+registers and resets on the scratch databases and on the development
+database, so the reset tap is the active-low form and takes a spare
+inverter, as the mapping expects.
 
 .. code-block:: text
 
    Register u_drain/m_axis_tvalid$_SDFFE_PP0P_: clock clknet_leaf_10_core_clk_always_on_regs, reset u_drain/net4623 active low
+   Register u_drain/m_axis_tvalid$_SDFFE_PP0P_: clock clknet_1_1_0_core_clk_always_on_regs, reset u_drain/net4605 active low
 
-u_drain/net4623 reaches core_reset through three buffers and one inverter
-(u_drain/_2446_), and feeds the B input of the OA21 gate at the register's
+On scratch 2, u_drain/net4623 reaches core_reset through three buffers and
+one inverter (u_drain/_2446_), and feeds the B input of the OA21 gate at the register's
 D pin, which clears m_axis_tvalid as rtl/mfnr_drain.sv does. The gates
 follow the mapping: NAND2 of tvalid and tready, INV of tlast, NOR2 of the
 two, XNOR2 of that with the register's Q (an INV of QN), and NOR2 of the

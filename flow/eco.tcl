@@ -306,14 +306,14 @@ proc clock_step_nets {inst reach} {
 }
 
 # The nets keep their first pin lists for the route.
-proc clock_step {inst nets} {
+proc clock_step {inst nets {pin CLK}} {
   upvar 1 moved_nets moved_nets
   foreach net $nets {
     if {![dict exists $moved_nets $net]} {
       dict set moved_nets $net [net_pins $net]
     }
   }
-  set clock_pin [$inst findITerm CLK]
+  set clock_pin [$inst findITerm $pin]
   $clock_pin disconnect
   $clock_pin connect [lindex $nets 1]
 }
@@ -374,15 +374,15 @@ lappend summary "Port-register clock moves: $clock_moves"
 
 # The tree's latest core_clk sinks read up to 350.2 ps at SS on the routed
 # database with spare cells, against the 350 ps insertion limit. They sit
-# in whole gated groups, so moving them up the tree would load the gate
-# with every register of the group. Each leaf buffer that drives a register
-# later than 345 ps here (about 3 ps below the final database's SS figure)
-# is upsized once instead, which takes a few ps off its own delay.
-set late_limit 345.0
-set stronger {
-  BUFx2  BUFx4f  BUFx3  BUFx4f  BUFx4  BUFx6f  BUFx4f BUFx6f  BUFx5 BUFx6f
-  BUFx6f BUFx8   BUFx8  BUFx12f BUFx10 BUFx12f BUFx12 BUFx12f BUFx12f BUFx16f
-}
+# in whole gated groups, so moving each register up the tree would load the
+# gate with every register of the group, and an upsized leaf buffer loads
+# the net above it and read 352.6 ps. Each group with a register later
+# than 345 ps here (about 3 ps below the final database's SS figure) loses
+# one buffer level instead: its leaf buffers take their input from the net
+# above their own driver, where that net's driver stands within 20 um, and
+# the bypassed buffer, left without loads, is removed.
+set late_limit   345.0
+set bypass_reach [expr {20 * [$block getDbUnitsPerMicron]}]
 set late_buffers [dict create]
 set late_registers 0
 foreach inst [dict get $clock_registers core_clk] {
@@ -391,26 +391,49 @@ foreach inst [dict get $clock_registers core_clk] {
   }
   incr late_registers
   set buffer [clock_driver [[$inst findITerm CLK] getNet]]
-  if {$buffer ne "NULL"} {
+  if {$buffer ne "NULL" && [string match BUF* [[$buffer getMaster] getName]]} {
     dict set late_buffers [$buffer getName] $buffer
   }
 }
-set late_resizes 0
+
+set bypassed [dict create]
+set late_skips 0
 dict for {name buffer} $late_buffers {
-  if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} [[$buffer getMaster] getName] -> size suffix]
-      || ![dict exists $stronger $size]} {
+  set input  [$buffer findITerm A]
+  set middle [clock_driver [$input getNet]]
+  if {$middle eq "NULL" || ![string match BUF* [[$middle getMaster] getName]]} {
     continue
   }
-  set master [[ord::get_db] findMaster [dict get $stronger $size]$suffix]
-  if {$master eq "NULL"} {
+  set upper_net [[$middle findITerm A] getNet]
+  set upper     [clock_driver $upper_net]
+  if {$upper eq "NULL"} {
     continue
   }
-  puts "Late leaf $name: [[$buffer getMaster] getName] to [$master getName]"
-  $buffer swapMaster $master
-  incr late_resizes
+  lassign [$buffer getLocation] x y
+  lassign [$upper getLocation] upper_x upper_y
+  if {hypot($x - $upper_x, $y - $upper_y) > $bypass_reach} {
+    continue
+  }
+  puts "Late leaf $name: input moved from [[$input getNet] getName] to [$upper_net getName]"
+  clock_step $buffer [list [$input getNet] $upper_net] A
+  dict set bypassed [$middle getName] $middle
+  incr late_skips
 }
-lappend summary [format "Late leaf buffers upsized: %d, driving %d registers over %.0f ps" \
-  $late_resizes $late_registers $late_limit]
+
+set late_removed 0
+dict for {name middle} $bypassed {
+  set net [[$middle findITerm Y] getNet]
+  if {[llength [$net getITerms]] > 1} {
+    continue
+  }
+  dict unset moved_nets $net
+  odb::dbInst_destroy $middle
+  odb::dbNet_destroy $net
+  puts "Bypassed buffer $name removed"
+  incr late_removed
+}
+lappend summary [format "Late leaves moved up: %d, %d bypassed buffers removed, %d registers over %.0f ps" \
+  $late_skips $late_removed $late_registers $late_limit]
 
 # ----------------------------------------------------------------------------
 # Slew and hold repair

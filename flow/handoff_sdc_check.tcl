@@ -20,6 +20,18 @@ set failed [catch {
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 } message]
 set report [sta::redirect_string_end]
+
+# The spare registers' clocks are tied low by design, so a list of
+# unclocked register pins that names them alone is no finding. Any other
+# pin in the list keeps the whole warning.
+set spare_pin {^  spare_g[0-9]+_dff_[0-9]+/CLK$}
+if {[regexp {Warning: There are ([0-9]+) unclocked register/latch pins\.\n((?:  [^\n]*\n?)*)} $report block count pins]} {
+  set listed [split [string trimright $pins \n] \n]
+  if {[llength $listed] == $count && [llength [lsearch -all -inline -not -regexp $listed $spare_pin]] == 0} {
+    set report [string map [list $block ""] $report]
+    puts "sdc check: note: $count unclocked pins, every one a tied spare register's clock"
+  }
+}
 puts $report
 
 set problems [regexp -all -line {^(\[?)(Warning|WARNING|Error|ERROR)} $report]

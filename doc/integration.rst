@@ -14,7 +14,8 @@ Stresa-MFNR is delivered as a hard block of 283.23 um by 177.93 um on the
 seven-layer ASAP7 stack (M1 to M7). The SoC places one instance in each of
 its two ISP pipes. Tiles enter on a 64-bit AXI4-Stream at 800 MHz (fab_clk)
 on the west edge, and merged bins leave on a 64-bit AXI4-Stream at 1.1 GHz
-(core_clk) on the east edge. The block contains about 98,000 placed cells and ten
+(core_clk) on the east edge. The block contains about 99,300 placed cells, 943
+of them spare cells, and ten
 SRAM macros, eight fakeram_256x128 in a band along the north edge and two
 fakeregfile_64x64.
 
@@ -22,9 +23,8 @@ Port behaviour and packet formats are given in the Stresa-MFNR interface
 specification, and the design in the Stresa-MFNR burst merge specification.
 This datasheet gives what the chip must connect and time. Its figures were
 read from the views that ``make handoff`` built from the final database of
-the sixth full run, the release 1.1 run, unless a figure names another run.
-That run's databases up to detailed routing equal the fifth full run's
-(release 1.0) byte for byte, and only the ECO's cells and nets differ.
+the seventh full run, the release 1.2 run, unless a figure names another
+run.
 
 2 Ports
 =======
@@ -76,26 +76,19 @@ clocks are listed below.
 
 The insertion delay from each clock port to the block's registers is part
 of the Liberty models (min_clock_tree_path and max_clock_tree_path on the
-clock pins). The values in the func models of the release 1.1 run are listed
-below, rise edge, in ps. They are the model writer's own trace of the tree
-at nominal delay, from constraints without a driving cell on the clock
-ports, and read lower than the block's own clock tree figures (272.8 to
-340.3 ps at SS from the core_clk port). The block's figures carry the SDC's
-BUFx2_ASAP7_75t_L driving cell on the clock port and the 5% late derate.
-With the fifth full run's netlist and SPEF at SS, the latest core_clk sink
-read 340.7 ps with the func SDC and 288.0 ps with the driving cell taken
-out, which is that run's model figure of 274.3 ps times 1.05. The driving cell thus
-accounts for about 53 ps and the derate for the rest. These two arcs serve
-the chip's latency and skew reports only. OpenSTA adds neither to the
-model's check and clock-to-output arcs, which count from the clock pin and
-already hold the tree (section 10).
+clock pins). They are measured on the routed tree with the block's SDC and
+derates, and the delay of the sign-off's driving cell into the clock pin is
+taken out of them (section 10.2). The values in the func models of the
+release 1.2 views are listed below, rise edge, in ps. The block's own
+clock tree figures, which count from the clock port with that driving cell,
+read 274.2 to 343.6 ps at SS for core_clk.
 
 .. code-block:: text
 
    Corner   core_clk min   core_clk max   fab_clk min   fab_clk max
-   SS       199.6          273.7          112.2         133.0
-   TT       157.6          215.9          87.1          104.7
-   FF       132.9          185.6          73.7          90.3
+   SS       194.4          298.8          113.1         153.9
+   TT       151.7          232.2          87.1          121.3
+   FF       126.8          199.5          73.4          104.8
 
 The chip's tree must deliver each clock to its port so that the chip's
 registers on the block's ports are clocked at the block's mean arrival. The
@@ -145,6 +138,28 @@ off with are a BUFx2_ASAP7_75t_L at every input and 4 fF at every output.
 
 In shift mode both clocks run at 10 ns, scan_en and test_mode are 1, and the
 resets are timed as data on their own clocks.
+
+Every output port is driven by a buffer of its own, placed at its pin,
+fixed and kept at its size through every repair, so the transition at the
+port is that of one short wire. The SDCs limit each output group's
+transition as listed below, in both modes and at every corner, and the
+sign-off's electrical check judges those limits. The output stream and
+tile_ready are held well inside the cells' 320 ps because the finishing
+block abuts and takes the edge directly, and the fabric bridge samples
+tile_ready at the far end of its route across the ISP. The measured figures
+are the worst late transitions of each group with the 4 fF load, read by
+the netlist sessions of the model check on the release 1.2 views.
+
+.. code-block:: text
+
+   Ports                                 Driver at the pin     Limit    SS        TT        FF
+   m_axis_tdata, tvalid, tlast, tuser    BUFx4_ASAP7_75t_R     80 ps    31.4 ps   20.5 ps   15.0 ps
+   s_axis_tready                         BUFx4_ASAP7_75t_R     80 ps    25.6 ps   16.6 ps   12.0 ps
+   scan_out                              BUFx2_ASAP7_75t_R     200 ps   43.2 ps   26.7 ps   18.7 ps
+
+Inputs have no buffer of their own at the pin. core_rst_n, for example,
+meets its first cell 39 um inside the edge, so its port net carries 6.2
+fF.
 
 The reset bounds are given to the chip as the block's SDC gives them, a
 ``set_max_delay -ignore_clock_latency`` of one period to the block's reset
@@ -484,16 +499,25 @@ The SRAM views are characterised at the typical corner only. Their arcs
 carry a 10% derate at SS and FF, and every timing and power figure that
 rests on them is an estimate.
 
-The models' check and delay arcs are scalar in the input transition. They
-hold the figures for the sign-off's BUFx2_ASAP7_75t_L at every input, and a
-chip driver with a much slower edge changes the block's first stages in a
-way that the models do not show. The model check compares the outputs at
-the sign-off's 4 fF only. The other points of each load table were
-measured in the same way but are not compared.
+The models' checks follow the transition at each data pin, but no table
+follows the transition at a clock pin, and every figure was measured with
+the sign-off's driver on the clock ports (section 10.1). The model check
+compares at the sign-off's context and at two contexts that no table point
+holds, one driver and one ramp with one load each, so the other points of
+each table rest on the measurement alone.
 
-The release 1.1 run passed sign-off with setup +77.5 ps at SS and hold
-+7.1 ps at FF inside the block. Hold inside the block is that thin, so a flat chip
-timing run should include the block's internal hold paths as well.
+The block holds 943 spare cells for metal-only changes (Stresa-MFNR burst
+merge specification, section 9.1). Their inputs are tied low and their
+outputs left open, so the 82 spare registers have no clock, and a chip's
+``check_setup -no_clock`` lists their CLK pins. That is expected and needs
+no constraint.
+
+The release 1.2 run passed sign-off with setup +44.4 ps at SS and hold
++0.9 ps at FF. The thinnest hold is on the tile input, from s_axis_tdata
+into the input FIFO with the 0 ps minimum input delay, and between the
+block's own registers hold is +8.0 ps at FF. A flat chip timing run should therefore include the
+block's internal hold paths as well, and the chip should not drive the
+tile inputs earlier than the block's mean fab_clk arrival.
 
 12 Seven-layer stack
 ====================

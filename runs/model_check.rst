@@ -277,10 +277,33 @@ follows.
    func  SS     ramp    tile_ready     setup                          -    407.49    447.53      +40.0  FAIL optimistic
    model check: FAIL, 3 figures
 
-6 Unchecked
+6 Release 1.2 views
+===================
+
+On the views of the seventh full run (release 1.2), ``make -j3
+model-check`` compared 448 figures and failed on three, all the reset
+ports' input transition at the sign-off's context.
+
+.. code-block:: text
+
+   func  SS     base    reset          transition_input           43.05     43.05     40.40       -2.6  FAIL transition
+   func  TT     base    reset          transition_input           29.18     29.18     26.89       -2.3  FAIL transition
+   shift SS     base    reset          transition_input           43.05     43.05     40.40       -2.6  FAIL transition
+   model check: FAIL, 3 figures
+
+The reset ports' capacitance rose from 0.867 to 6.224 fF, because
+core_rst_n now meets its first cell 39 um inside the edge with no buffer
+at its pin, and a lumped pin capacitance gives a faster edge than that RC
+net. Setup, hold, capacitance, output transition and clock figures passed
+everywhere. The miss stands in signoff/pending. In ``make
+model-check-fault`` the planted arc failed in all three contexts, and the
+target's count of exactly those failures failed on the reset miss.
+
+7 Unchecked
 ===========
 
-Only the release 1.1 database was checked. The clock pins' transition
+Sections 3 to 5 were run on the release 1.1 database, and section 6 on the
+release 1.2 views. The clock pins' transition
 indexes no table, and the clock ports kept the sign-off's driver in every
 context, so a chip clock edge away from the sign-off's is covered only by
 the sweep at func SS in the datasheet. The check's contexts vary the data

@@ -1,15 +1,15 @@
 name,figure,value
 stresa_mfnr,bench_tile_cycles,128
-stresa_mfnr,cell_area_um2,13829.3
+stresa_mfnr,cell_area_um2,13944.3
 stresa_mfnr,core_area_um2,49403.7
 stresa_mfnr,die_area_um2,50395.1
 stresa_mfnr,excepted_endpoints,318
 stresa_mfnr,exceptions,20
-stresa_mfnr,hold_slack_ns,0.007083
+stresa_mfnr,hold_slack_ns,0.000939
 stresa_mfnr,max_delays_ns,12.159
 stresa_mfnr,period_ns,0.909
-stresa_mfnr,power_mw,103.341
-stresa_mfnr,setup_slack_ns,0.077459
+stresa_mfnr,power_mw,103.283
+stresa_mfnr,setup_slack_ns,0.044395
 stresa_mfnr,synth_cells,95542
 stresa_mfnr,timed_endpoints,54488
-stresa_mfnr,wire_length_um,608195
+stresa_mfnr,wire_length_um,613586

@@ -338,5 +338,9 @@ The status of the covering tests is listed below.
    model check, early and late libraries         pass at every group, mode and corner, sixth full run
    ECO wire comparison                           pass, 0 held nets changed, sixth full run
    ECO port registers against the sign-off       114 and 1054, equal, sixth full run
+   spare-cell rule and its failing case          pass, seventh full run (farthest cell 24.9 um)
+   output transition limits in the SDCs          pass, seventh full run, electrical check
+   metal-only drill against the release          instances, base layers and wires equal, seventh full run
+   model check at two unmeasured contexts        @MCROW@
 
 A row stays open until every test named in it passes.

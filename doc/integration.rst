@@ -492,6 +492,16 @@ were scalar, read tile_input setup 46.2 ps optimistic at func SS. The reset
 ports have no hold check in func mode, in the netlist and in the models
 alike.
 
+On the release 1.2 views every setup, hold, capacitance, output transition
+and clock figure passed at every group, mode, corner and context, and three
+figures failed: the reset ports' input transition at the sign-off's
+context reads 2.6 ps faster in the models than in the netlist at SS (40.40
+against 43.05 ps) and 2.3 ps at func TT, over the check's 2 ps. core_rst_n
+has no buffer at its pin (section 5), and a lumped pin capacitance does not
+give the edge of its 6.2 fF RC net. A chip driver on the reset ports
+therefore sees an edge up to 2.6 ps slower than the models give, on an
+asynchronous input whose bound is one clock period.
+
 11 Caveats
 ==========
 

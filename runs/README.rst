@@ -43,11 +43,14 @@ the rules that stock blocks keep clean.
    ECO, wire paths held         sign-off groups   +77.5       0            +7.1  0         4    -           eco_routing.rst
    ECO, patches held too        sign-off groups   -           -            -     0         0    -           eco_routing.rst
    full run 6, clean checkout   sign-off (PASS)   +77.5       0            +7.1  0         0    13,829 um2  sixth_full_run.rst
+   spares, ports, first ECO     sign-off (FAIL)   +30.8       0            -63.5 0         0    13,947 um2  seventh_full_run.rst
+   ECO, moves within 10 um      sign-off groups   +44.4       0            +0.9  0         -    -           seventh_full_run.rst
+   full run 7, clean checkout   @ROW7@
 
 The platform derivation and the outline are recorded in
 platform_seven_layers.rst and synthesis_outline.rst. The placed layout
 picture is placed_layout.png, of the third full run, and the routed one
-routed_layout.png, of the sixth full run's final database, both drawn
+routed_layout.png, of the seventh full run's final database, both drawn
 by ``make layout-picture`` (``PICTURE_ODB`` and ``PICTURE_PNG`` select the
 database and the file), with cells coloured by
 unit and the macros in dark grey. Clock tree experiments after full run 1
@@ -60,5 +63,6 @@ tree runs after the second run in clock_tree_structure.rst and
 clock_trunk.rst. The four mutants that the top bench cannot catch are
 traced in mutant_survivors.rst. The routed ECO that routes only its
 changed nets is recorded in eco_routing.rst, the CI time in ci_time.rst,
-and the table of the model check of the release 1.1 views in
-model_check.txt, which ``make model-check`` writes.
+the metal-only ECO drill in metal_eco_drill.rst, and the table of the
+model check of the release 1.2 views in model_check.txt, which ``make
+model-check`` writes.

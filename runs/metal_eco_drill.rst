@@ -17,7 +17,9 @@ release 1.1 final database by ``tests/metal_eco/scratch_spares.tcl``, which
 removes fillers and places spare groups in the freed sites (three groups in
 scratch 1, four in scratch 2), with their tie nets routed and every other
 wire held. The third was the development database with the spare grid of
-section 9.1 and a buffer at every output port.
+section 9.1 and a buffer at every output port. The drill was then run on
+the release 1.2 database of the seventh full run (section 8), whose ECO no
+longer moves registers to far-driven clock nets.
 
 2 Change
 ========
@@ -258,8 +260,9 @@ section 4.2, not on the sign-off.
 =============
 
 - The stage's own pass rule was changed after the development run (section
-  4.2) and was not run again, and the clock-leaf rule of that section was
-  not written.
+  4.2). It ran again only on the release 1.2 database, where nothing
+  missed, so its handling of a release that already misses was not seen
+  again. The clock-leaf rule of that section was not written.
 - On the development database the GDS was merged by hand with the flow's
   do-gds step, because the stage had stopped on its timing verdict before
   make reached that step. The make rule itself ran on scratch 2.
@@ -273,3 +276,58 @@ section 4.2, not on the sign-off.
   flow/eco.tcl and flow/eco_common.tcl must be kept alike by hand.
 - The shift mode and TT were not timed by the stage, and the new register
   is off the scan chains.
+
+8 Release 1.2 database
+======================
+
+In the clone of the seventh full run, ``make drill-source drill-synth``
+built the drill copy and its netlist (synthesis 95,512 cells), and ``make
+drill-layout METAL_THREADS=3`` ran the stage on build/flow/final.odb in
+10 min 11 s (stage 560 s). The stage passed its own rule and wrote every
+file, and the GDS was merged by the make rule. It took eight spares and
+routed 19 nets again, with 99,387 held.
+
+.. code-block:: text
+
+   Spares taken: 8
+     spare_g40_nand2_1 nand2     spare_g34_inv1_1 inv1     spare_g34_nor2_1 nor2
+     spare_g28_dff_0 dff         spare_g34_inv1_0 inv1     spare_g34_xnor2_0 xnor2
+     spare_g28_inv1_0 inv1       spare_g28_nor2_1 nor2
+   Register u_drain/m_axis_tvalid$_SDFFE_PP0P_: clock clknet_leaf_9_core_clk_always_on_regs,
+     reset u_drain/net4605 active low
+   Mending: 0 slew buffers, 0 hold buffers
+
+The stage's own timing, func mode, is listed below, in ps.
+
+.. code-block:: text
+
+   Figure            Release, extracted   After the ECO, extracted
+   setup WNS, SS     +44.4                +44.4
+   hold WNS, SS      +16.7                +16.7
+   setup WNS, FF     +266.7               +259.5
+   hold WNS, FF      +8.0                 +3.9
+   slew, cap         0, 0                 0, 0
+
+The checks against the release all passed, and each failing case failed.
+
+.. code-block:: text
+
+   eco instances: 860700 in the release, 860700 in the drill
+   eco instances: 0 missing, 0 added, 0 changed
+   PASS every cell keeps its master, location, orientation and status
+   eco instances: 0 missing, 0 added, 1 changed             (SLVT twin, fails as required)
+   eco wires: 19 nets on new or changed cells (0.02%), 0 neighbours beside them routed again
+   PASS every unchanged net keeps its wires
+   layer map    /opt/orfs/flow/platforms/asap7/KLayout/asap7.lyp
+   base layers: PASS                                        (moved inverter, fails as required)
+
+The base layers are every entry of the platform's KLayout layer
+properties below M1 and outside the metal stack (well, fin, gate, gate
+cut, active, the selects, LIG, LISD and the rest), and two layers that the
+properties do not name, compared flattened, shape for shape.
+
+``signoff run signoff/stresa_mfnr_drill.toml -j 4`` then ran every check
+on the drill's database, against the drill's RTL and its own synthesis.
+
+@DRILLSIGNOFF@
+

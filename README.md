@@ -10,18 +10,16 @@ seven-layer ASAP7 stack (M1 to M7).
 
 ![Routed layout](runs/routed_layout.png)
 
-The picture is the routed database of the sixth full run, with cells
+The picture is the routed database of the seventh full run, with cells
 coloured by unit, the SRAM macros in dark grey and the M6 and M7 straps in
 pale colours below the cells. `make layout-picture` draws it
 (`scripts/unit_boxes.py`, then `scripts/unit_picture.py`).
 
-**Status: SIGNOFF PASS, release 1.1.** The sixth full run (record
-`runs/sixth_full_run.rst`) was one `make signoff` in a clean clone of
-commit 1403885 with an empty build folder, from synthesis to GDS, the
-sign-off and the own checks. It gave SIGNOFF PASS with 27 checks passed and
-none failed, and every own check passed with its failing case. Its
-databases up to detailed routing equal the fifth full run's byte for byte.
-The figures below come from the sixth run.
+**Status: @STATUS@, release 1.2.** The seventh full run (record
+`runs/seventh_full_run.rst`) was one `make signoff SIGNOFF_FLAGS=--record`
+in a clean clone with an empty build folder, from synthesis to GDS, the
+sign-off and the own checks. @STATUSTEXT@ The figures below come from the
+seventh run.
 
 ## RTL freeze
 
@@ -32,70 +30,63 @@ a report, a review or a failing test, named in its commit.
 
 ## Targets
 
-Each target is listed below with the sixth full run's figure.
+Each target is listed below with the seventh full run's figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput (bench_tile_cycles) | at most 128 | 128.00 | sixth full run, `bench` |
-| Setup, func and shift, every corner, routed | no negative slack | +77.5 ps at SS (func) | sixth full run, `slack` |
-| Hold, func and shift, every corner, routed | no negative slack | +7.1 ps at FF, +15.8 ps at SS | sixth full run, `slack` |
-| Clock insertion delay, every corner | at most 350 ps | 272.8 to 340.3 ps SS, 205.5 to 260.0 ps TT, 166.8 to 217.4 ps FF | sixth full run, `make clock-tree-figures` |
-| Clock skew, every corner | at most 80 ps | 67.5 ps SS, 54.5 ps TT, 50.6 ps FF | sixth full run, `make clock-tree-figures` |
-| Port-register skew, func | at most 45 ps (core_clk), 62.5 ps (fab_clk) | 24.8 ps core_clk, 8.0 ps fab_clk, at SS | sixth full run, `clocks` |
-| Clock-pin slew at TT | at most 60 ps | 51.6 ps | sixth full run, `clocks` |
-| Slew at SS | at most 0.32 ns | worst 0.288 ns, none over | sixth full run, `electrical` |
-| SLVT share of logic instances | at most 25% | 22.17% | sixth full run, `make slvt-share` |
-| Idle cell power against full load | at most 15% | 4.7% | sixth full run, `make idle-power` |
-| Grid share of M6 and M7 tracks | at most 35% each | 29.7% (M6), 33.8% (M7) | sixth full run, `make grid-share` |
-| Static IR drop per rail | at most 3% | 2.37% VDD, 2.51% VSS (17.6 mV) | sixth full run, `ir` |
-| No M8, M9, V7 or V8 shapes in the GDS | none | none | sixth full run, `make gds-layers` |
-| Utilisation | 52% | 52.1% | sixth full run, `placement` |
-| Die area (frozen outline) | 50,390 to 50,400 um2 | 50,395.1 um2 | sixth full run, `goals` |
-| Standard cells | about 100,000 planned (specification, section 3.7), 150,000 allowed | 95,542 after synthesis, 98,221 placed | sixth full run, `size` and `placement` |
+| Throughput (bench_tile_cycles) | at most 128 | 128.00 | seventh full run, `bench` |
+| Setup, func and shift, every corner, routed | no negative slack | +44.4 ps at SS (func) | seventh full run, `slack` |
+| Hold, func and shift, every corner, routed | no negative slack | +0.9 ps at FF (s_axis input), +8.0 ps at FF between registers, +15.5 ps at SS | seventh full run, `slack` |
+| Clock insertion delay, every corner | at most 350 ps | 274.2 to 343.6 ps SS, 206.5 to 262.4 ps TT, 167.7 to 221.4 ps FF | seventh full run, `make clock-tree-figures` |
+| Clock skew, every corner | at most 80 ps | 69.4 ps SS, 55.9 ps TT, 53.7 ps FF | seventh full run, `make clock-tree-figures` |
+| Port-register skew, func | at most 45 ps (core_clk), 62.5 ps (fab_clk) | 38.2 ps core_clk, 11.6 ps fab_clk, at SS | seventh full run, `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 48.6 ps | seventh full run, `clocks` |
+| Slew at SS | at most 0.32 ns | worst 0.287 ns, none over | seventh full run, `electrical` |
+| Output transition (SDC, every corner) | 80 ps streams and tile_ready, 200 ps scan_out | 31.4 ps stream, 25.6 ps tile_ready, 43.2 ps scan_out, at SS | seventh full run, `electrical`, `make model-check` |
+| SLVT share of logic instances | at most 25% | 22.15% | seventh full run, `make slvt-share` |
+| Idle cell power against full load | at most 15% | 4.7% | seventh full run, `make idle-power` |
+| Grid share of M6 and M7 tracks | at most 35% each | 29.7% (M6), 33.8% (M7) | seventh full run, `make grid-share` |
+| Static IR drop per rail | at most 3% | 2.38% VDD, 2.40% VSS (16.8 mV) | seventh full run, `ir` |
+| No M8, M9, V7 or V8 shapes in the GDS | none | none | seventh full run, `make gds-layers` |
+| Utilisation | 52% | 52.3% | seventh full run, `placement` |
+| Die area (frozen outline) | 50,390 to 50,400 um2 | 50,395.1 um2 | seventh full run, `goals` |
+| Standard cells | about 100,000 planned (specification, section 3.7), 150,000 allowed | 95,542 after synthesis, 99,298 placed with the spares | seventh full run, `size` and `placement` |
+| Spare cells (specification, section 9.1) | about 1% of logic, every placed cell within 30 um of a group | 943 in 41 groups, 0.95% of 99,298 logic instances, farthest cell 24.9 um | seventh full run, `make spare-grid` |
 
 ## Closed and open
 
 Closed: the specification and interface documents, the reference model,
 the RTL (frozen), the self-checking testbench (ten runs, bit-exact against
-the model), coverage (99.4% of lines, 98.8% of branches) and mutants at
-their bars, the seven-layer platform derivation, constraints for the func
-and shift modes, the flow from synthesis to GDS with a routed ECO that
-routes only its changed nets, the sign-off, and the timing models with
-their check. In the sixth full run the sign-off passed size, structure,
-design, bench, coverage, crossings, equivalence, the RTL comparison,
-gate-level simulation, placement, macros, grid, power, IR drop, routing,
-DRC, LVS, parasitics, corners, slack, electrical, clocks, constraints,
-exceptions, SDC, mutants and goals, and recorded `runs/signoff.csv`. The
-own checks passed the four-state reset simulation, the scan shift
-simulation through all 16 chains, the SLVT share, idle power, the grid
-share, the clock tree figures at every corner and the M8 and M9 check,
-each with its failing case, and the ECO wire comparison found no held net
-with another wire. `make model-check` passed at every port group, mode and
-corner on the release views. CI (`.ci/run`, which calls `make -j 3 ci`)
-passed in 1,061 s in a clean clone of commit 1403885 with an empty build
-folder and an empty HOME.
+the model), coverage and mutants at their bars, the seven-layer platform
+derivation, constraints for the func and shift modes with output
+transition limits, the flow from synthesis to GDS with 943 fixed spare
+cells and a routed ECO that routes only its changed nets, the metal-only
+ECO stage with its drill, the sign-off, and the timing models with their
+check. @CLOSEDRUN@
 
 Open or thin:
 
-- Hold is met with +7.1 ps at FF, and the latest clock sink at SS is
-  9.7 ps inside the insertion limit.
+- @HOLDTHIN@
 - Four mutants survive the top bench (7, 17, 22 and 109). None changes a
   port in any bench run; the FIFO, sequencer and front-end unit tests,
   which run in CI, catch 7, 17 and 109, and 22 breaks no stated rule
   (`runs/mutant_survivors.rst`).
-- CI passed in 1,061 s in a clean clone of 1403885, 139 s inside its
-  20-minute aim, on a shared machine (`runs/ci_time.rst`). Global placement
-  is most of it and runs mostly in one thread, so the margin depends on the
-  machine's load.
-- The timing models agree with the routed netlist within 0.2 ps of slack
-  at every port group, but they are measured in that same netlist, and the check
-  compares them only at the sign-off's port context (4 fF loads, BUFx2
-  drivers). Their clock-tree arcs are the model writer's nominal values
-  (`runs/model_check.rst`).
-- The ECO routes again, besides the nets on its new cells, the nets whose
-  M1 or M2 wiring lies within 0.1 um of a new cell (30 in release 1.1,
-  28 of them clock leaf nets). DRT-1231 did not occur once other nets were
-  held, so its fix rests on the traced mechanism (`runs/eco_routing.rst`).
+- @CITIME@
+- The timing models are measured in the same routed netlist that the
+  check compares them with, so their agreement at the sign-off's context is
+  partly built in. The check also compares at a driver and a ramp context
+  that no table point holds, but no table follows the clock pins'
+  transition (`runs/model_check.rst`).
+- The ECO's clock changes are local rules for this tree. Port registers
+  more than 30 ps after their clock's mean move up one buffer only where
+  that buffer's driver stands within 10 um, and the latest gated groups
+  lose one buffer level. In this run @ECOCLOCK@.
+- The metal-only drill's spare register is off the scan chains, and the
+  metal-only stage times the func mode at SS and FF only
+  (`runs/metal_eco_drill.rst`).
+- `flow/eco_common.tcl` repeats the wire-holding procedures of
+  `flow/eco.tcl`, which keeps its own copy so that the release's ECO stage
+  is unchanged.
 
 ## Hand-off views
 
@@ -156,9 +147,49 @@ detailed routing are those of release 1.0. What changed:
 - CI runs the flow first with four threads and the early run in one wave,
   1,061 s against 1,334 s.
 
+Release 1.2 is the design at commit @RELCOMMIT@, signed off by the seventh
+full run (`runs/seventh_full_run.rst`). @RELRUN@ The RTL and the outline
+are those of release 1.0. What changed:
+
+- 41 groups of 23 spare cells (943, 1.0% of the logic) are placed and fixed
+  before global placement, tied off, dont_touch and off the scan chains
+  (specification, section 9.1). `make spare-grid` checks the rule on the
+  final database.
+- Every output port has its own buffer at its pin, and the SDCs limit the
+  output transition of each port group (integration datasheet, section 5).
+  In release 1.1 scan_out switched in 393 ps at SS and the output stream in
+  210 ps.
+- The timing models' setup and hold follow the input transition, their
+  clock tree arcs are measured on the routed tree, and `make model-check`
+  also compares at two contexts that no table was measured at.
+- The ECO moves a port register's clock only to a buffer driven within
+  10 um, and takes one buffer level out of the latest gated groups.
+- A metal-only ECO stage and a drill that uses it (below).
+
+The views of release 1.2 were built by `make handoff` in the same clone,
+and the drill was run on its final database.
+
+### Metal-only ECO
+
+A change after tape-out is written as a change script in the form of
+`eco/drill/change.tcl`: it creates nets and connects pins of spare cells,
+tie cells and existing logic, and nothing else. `make drill-layout
+METAL_CHANGE=SCRIPT` runs `flow/metal_eco.tcl` on `build/flow/final.odb`,
+takes the nearest free spares, routes only the changed nets with every
+other wire held, mends slew and hold with spare buffers alone, and writes
+`build/drill/final.{odb,def,v,spef,gds}`. `make drill-instances`,
+`drill-base-layers` and `drill-wires` then show that no instance changed,
+that every layer below M1 is equal shape for shape, and that only the
+changed nets have other wires (specification, section 9.2). Any RTL change
+goes in `eco/` as a patch applied to a copy, as the drill's does, and the
+change gets a sign-off configuration of its own with a `[frozen]` table,
+like `signoff/stresa_mfnr_drill.toml`. The drill itself, tile parity on
+m_axis_tuser[11], is described in section 9.3 of the specification and
+recorded in `runs/metal_eco_drill.rst`. It is not a product change.
+
 Later commits change only documents and records. The lock check is not
-applicable in the clone and passes in the project's own checkout
-(`signoff lock`).
+applicable in a clone outside the project's folder and passes in the
+project's own checkout (`signoff lock`).
 
 ## Tools
 
@@ -181,6 +212,10 @@ fetched.
 | `make layout-picture` | `runs/routed_layout.png` from the final database, cells coloured by unit |
 | `make handoff` | the integration views in `build/handoff` from the final files, with the SDC and GDS layer checks |
 | `make model-check` | the timing models against the routed netlist with SPEF at every mode and corner, failing on an optimistic or far too pessimistic group; writes `runs/model_check.txt` (`make model-check-fault` shows it failing) |
+| `make spare-grid` | the spare-cell rule on the final database (`make spare-grid-fault` shows it failing) |
+| `make drill-source drill-synth drill-layout` | the metal-only ECO drill: patched copy, its synthesis, the ECO on the final database |
+| `make drill-bench drill-bench-released` | the drill's bench, which must pass on its RTL and fail on the released cases |
+| `make drill-instances drill-base-layers drill-wires` | the drill against the release: instances, layers below M1, wires (each with a `-fault` target) |
 | `make eco-wires` | the ECO's nets routed again, failing on any other net whose wire differs from the detailed route's (`make eco-wires-fault` shows it failing) |
 | `make flow-platform` | the seven-layer platform derived from the installed ASAP7 platform |
 

@@ -315,7 +315,8 @@ given. The findings are listed below.
        ps, measured in the routed netlist, and model-check also compares at
        two contexts that no table point holds (integration datasheet,
        section 10).
-     - make model-check and model-check-fault (seventh full run)
+     - make model-check and model-check-fault (seventh full run: three
+       reset transition figures fail, open in signoff/pending)
 
 2 Coverage
 ==========
@@ -341,6 +342,6 @@ The status of the covering tests is listed below.
    spare-cell rule and its failing case          pass, seventh full run (farthest cell 24.9 um)
    output transition limits in the SDCs          pass, seventh full run, electrical check
    metal-only drill against the release          instances, base layers and wires equal, seventh full run
-   model check at two unmeasured contexts        @MCROW@
+   model check at two unmeasured contexts        fails on 3 reset transition figures, seventh full run (open)
 
 A row stays open until every test named in it passes.

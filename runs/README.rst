@@ -45,7 +45,7 @@ the rules that stock blocks keep clean.
    full run 6, clean checkout   sign-off (PASS)   +77.5       0            +7.1  0         0    13,829 um2  sixth_full_run.rst
    spares, ports, first ECO     sign-off (FAIL)   +30.8       0            -63.5 0         0    13,947 um2  seventh_full_run.rst
    ECO, moves within 10 um      sign-off groups   +44.4       0            +0.9  0         -    -           seventh_full_run.rst
-   full run 7, clean checkout   @ROW7@
+   full run 7, clean checkout   sign-off (PASS)   +44.4       0            +0.9  0         0    13,944 um2  seventh_full_run.rst
 
 The platform derivation and the outline are recorded in
 platform_seven_layers.rst and synthesis_outline.rst. The placed layout

@@ -329,5 +329,30 @@ properties do not name, compared flattened, shape for shape.
 ``signoff run signoff/stresa_mfnr_drill.toml -j 4`` then ran every check
 on the drill's database, against the drill's RTL and its own synthesis.
 
-@DRILLSIGNOFF@
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed (ports, placement, base_layers, pins, pin_order, outline: 0 changes)
+   PASS  equiv        6 of 6 items passed (12943 of 12943 registers' next states, 83 of 83 outputs)
+   PASS  rtl, bench (9 of 9), gatesim, structure, crossings, coverage, mutants
+   PASS  placement, macros, grid, routing (7 of 7), drc, lvs, power, ir
+   PASS  parasitics, corners, slack (36 of 36), electrical, clocks (16 of 16)
+   PASS  constrained, exceptions, sdc, goals, size, design, lock
+   ERROR record       runs/signoff.csv has no row for stresa_mfnr_drill: run once with --record
+   SIGNOFF FAIL stresa_mfnr_drill (not signed off): 29 passed; failed: record
+
+Every check that judges the drill passed, with the sign-off's timing at
+setup +44.4 ps at SS and hold +0.9 ps at FF in both modes, the release's
+own figures. The record check compares a run with the figures that an
+earlier run recorded for the same configuration, and this first run of the
+drill was made without ``--record``, so it had none to compare with and
+failed. A second run with ``--record`` was started to write them, and
+section 9 gives its outcome.
+
+9 Recorded drill run
+====================
+
+``signoff run signoff/stresa_mfnr_drill.toml -j 6 --record`` was started
+on the same drill database to write the drill's rows of
+``runs/signoff.csv``. It had not ended when these records were written, so
+the drill's record check stays unjudged and its rows are not committed.
 

@@ -15,10 +15,15 @@ coloured by unit, the SRAM macros in dark grey and the M6 and M7 straps in
 pale colours below the cells. `make layout-picture` draws it
 (`scripts/unit_boxes.py`, then `scripts/unit_picture.py`).
 
-**Status: @STATUS@, release 1.2.** The seventh full run (record
+**Status: SIGNOFF PASS, release 1.2.** The seventh full run (record
 `runs/seventh_full_run.rst`) was one `make signoff SIGNOFF_FLAGS=--record`
 in a clean clone with an empty build folder, from synthesis to GDS, the
-sign-off and the own checks. @STATUSTEXT@ The figures below come from the
+sign-off and the own checks. It gave SIGNOFF PASS with 28 checks passed
+and none failed, and every own check passed with its failing case. The clone started at
+fba1644 and was fast-forwarded to the release commit during the run, before
+any file that differs was read (record, section 2). The hand-off model
+check fails on three figures, the reset ports' input transition, which
+stand open in `signoff/pending`. The figures below come from the
 seventh run.
 
 ## RTL freeze
@@ -61,17 +66,43 @@ the model), coverage and mutants at their bars, the seven-layer platform
 derivation, constraints for the func and shift modes with output
 transition limits, the flow from synthesis to GDS with 943 fixed spare
 cells and a routed ECO that routes only its changed nets, the metal-only
-ECO stage with its drill, the sign-off, and the timing models with their
-check. @CLOSEDRUN@
+ECO stage with its drill, the sign-off, and the timing models (whose
+check fails on three figures, below). In the seventh full run the sign-off passed
+size, structure, design, bench, coverage, crossings, equivalence, the RTL
+comparison, gate-level simulation, placement, macros, grid, power, IR drop,
+routing, DRC, LVS, parasitics, corners, slack, electrical, clocks,
+constraints, exceptions, SDC, mutants and goals, and recorded
+`runs/signoff.csv`. The own checks passed the four-state reset simulation,
+the scan shift simulation through all 16 chains, the SLVT share, idle
+power, the grid share, the clock tree figures at every corner, the M8 and
+M9 check, the ECO wire comparison and the spare-cell rule, each with its
+failing case. The metal-only drill passed its instance, wire and
+base-layer comparisons with the release, its bench, and 29 checks of its
+own sign-off, frozen and equivalence among them. Its record check failed,
+because no drill figures had been recorded to compare with
+(`runs/metal_eco_drill.rst`).
 
 Open or thin:
 
-- @HOLDTHIN@
+- Hold is met with +0.9 ps at FF on the s_axis_tdata inputs, whose
+  minimum input delay is 0 ps, and +8.0 ps between registers. Setup is
+  +44.4 ps at SS, on a core-reset fan-out path. The latest SS clock sink
+  is 6.4 ps inside the insertion limit, and the core_clk port-register skew
+  7.2 ps inside its 45.45 ps.
+- `make model-check` fails on three figures: the reset ports' input
+  transition reads up to 2.6 ps faster in the models than in the routed
+  netlist (limit 2 ps), because core_rst_n has no buffer at its pin and
+  drives a 39 um, 6.2 fF net. It stands in `signoff/pending`. A buffer at
+  every input pin is the fix and needs a run from detailed placement.
 - Four mutants survive the top bench (7, 17, 22 and 109). None changes a
   port in any bench run; the FIFO, sequencer and front-end unit tests,
   which run in CI, catch 7, 17 and 109, and 22 breaks no stated rule
   (`runs/mutant_survivors.rst`).
-- @CITIME@
+- CI passed in 1,321 s in a clean clone of b194811 with an empty HOME,
+  over its 20-minute aim, while the release run loaded the machine
+  (global placement took 705 s of it). A first attempt failed in the
+  sign-off's mutants group, whose harness could not start a bench script
+  ("Text file busy"), and the rerun passed.
 - The timing models are measured in the same routed netlist that the
   check compares them with, so their agreement at the sign-off's context is
   partly built in. The check also compares at a driver and a ramp context
@@ -80,7 +111,8 @@ Open or thin:
 - The ECO's clock changes are local rules for this tree. Port registers
   more than 30 ps after their clock's mean move up one buffer only where
   that buffer's driver stands within 10 um, and the latest gated groups
-  lose one buffer level. In this run @ECOCLOCK@.
+  lose one buffer level. In this run 6 port registers moved and the 8 leaves of the two latest groups
+  moved onto their gates, removing 2 buffers.
 - The metal-only drill's spare register is off the scan chains, and the
   metal-only stage times the func mode at SS and FF only
   (`runs/metal_eco_drill.rst`).
@@ -147,8 +179,15 @@ detailed routing are those of release 1.0. What changed:
 - CI runs the flow first with four threads and the early run in one wave,
   1,061 s against 1,334 s.
 
-Release 1.2 is the design at commit @RELCOMMIT@, signed off by the seventh
-full run (`runs/seventh_full_run.rst`). @RELRUN@ The RTL and the outline
+Release 1.2 is the design at commit c5918ba, signed off by the seventh
+full run (`runs/seventh_full_run.rst`). The clone of that run started at fba1644 and was fast-forwarded to
+b68eaff before the ECO stage read `flow/eco.tcl`, the only flow file that
+differs, and to c5918ba during the sign-off, which changed only the CI log
+and the hand-off SDC check. In the same clone `signoff run
+signoff/stresa_mfnr.toml --release` gave SIGNOFF PASS with 29 checks passed, the comparison with
+`runs/signoff.csv` included, `make -j3 handoff` built every
+view with its read-back checks, `make model-check` failed on the three
+reset figures above, and the drill ran on the final database. The RTL and the outline
 are those of release 1.0. What changed:
 
 - 41 groups of 23 spare cells (943, 1.0% of the logic) are placed and fixed
@@ -187,9 +226,8 @@ like `signoff/stresa_mfnr_drill.toml`. The drill itself, tile parity on
 m_axis_tuser[11], is described in section 9.3 of the specification and
 recorded in `runs/metal_eco_drill.rst`. It is not a product change.
 
-Later commits change only documents and records. The lock check is not
-applicable in a clone outside the project's folder and passes in the
-project's own checkout (`signoff lock`).
+Later commits change only documents and records. The lock check passed in
+the clone, which stands beside the project's own checkout.
 
 ## Tools
 

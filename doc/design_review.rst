@@ -275,7 +275,7 @@ given. The findings are listed below.
        resizes cells and swaps thresholds. A fix after tape-out then changes
        the base layers, so every mask must be made again.
      - high
-     - 41 fixed groups of 23 spare cells, 943 in all (1.0% of the logic),
+     - 41 fixed groups of 23 spare cells, 943 in all (0.95% of the logic instances),
        are placed on a grid before global placement, inputs tied, outputs
        open, dont_touch and off the scan chains (specification, section
        9.1).

@@ -190,7 +190,7 @@ view with its read-back checks, `make model-check` failed on the three
 reset figures above, and the drill ran on the final database. The RTL and the outline
 are those of release 1.0. What changed:
 
-- 41 groups of 23 spare cells (943, 1.0% of the logic) are placed and fixed
+- 41 groups of 23 spare cells (943, 0.95% of the logic instances) are placed and fixed
   before global placement, tied off, dont_touch and off the scan chains
   (specification, section 9.1). `make spare-grid` checks the rule on the
   final database.

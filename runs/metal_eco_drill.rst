@@ -345,14 +345,20 @@ setup +44.4 ps at SS and hold +0.9 ps at FF in both modes, the release's
 own figures. The record check compares a run with the figures that an
 earlier run recorded for the same configuration, and this first run of the
 drill was made without ``--record``, so it had none to compare with and
-failed. A second run with ``--record`` was started to write them, and
-section 9 gives its outcome.
+failed. A second run with ``--record`` wrote them (section 9).
 
 9 Recorded drill run
 ====================
 
-``signoff run signoff/stresa_mfnr_drill.toml -j 6 --record`` was started
-on the same drill database to write the drill's rows of
-``runs/signoff.csv``. It had not ended when these records were written, so
-the drill's record check stays unjudged and its rows are not committed.
+``signoff run signoff/stresa_mfnr_drill.toml -j 6 --record`` then ran
+every check again on the same drill database and wrote the drill's rows of
+``runs/signoff.csv``, which are committed beside the release's.
 
+.. code-block:: text
+
+   PASS  routing      7 of 7 items passed, 1691 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS stresa_mfnr_drill: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The record check is not applicable in a recording run, so the drill's
+record has not yet been compared with a later run.

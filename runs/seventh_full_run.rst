@@ -220,7 +220,9 @@ again, every instance, every wire but those 19 nets, and every layer below
 M1 equal to the release's. The drill's own sign-off passed 29 checks,
 frozen (base layers included) and equivalence with the drill's own
 synthesis among them, and failed only the record check, which had no
-figures recorded for the drill to compare with (that record, section 9).
+figures recorded for the drill to compare with. A second run with
+``--record`` gave SIGNOFF PASS with 29 checks and wrote the drill's rows
+of ``runs/signoff.csv`` (that record, section 9).
 
 ``signoff run signoff/stresa_mfnr.toml --release`` in the same clone
 gave SIGNOFF PASS with 29 checks passed in 34 minutes, the comparison with

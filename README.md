@@ -77,10 +77,9 @@ the scan shift simulation through all 16 chains, the SLVT share, idle
 power, the grid share, the clock tree figures at every corner, the M8 and
 M9 check, the ECO wire comparison and the spare-cell rule, each with its
 failing case. The metal-only drill passed its instance, wire and
-base-layer comparisons with the release, its bench, and 29 checks of its
-own sign-off, frozen and equivalence among them. Its record check failed,
-because no drill figures had been recorded to compare with
-(`runs/metal_eco_drill.rst`).
+base-layer comparisons with the release and its bench, and its own
+sign-off gave SIGNOFF PASS with 29 checks, frozen and equivalence among
+them, in a run that recorded its figures (`runs/metal_eco_drill.rst`).
 
 Open or thin:
 

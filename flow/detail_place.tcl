@@ -14,28 +14,14 @@ set block [ord::get_db_block]
 # Port buffers
 # ----------------------------------------------------------------------------
 
-# Every port meets a buffer or inverter, so that its load and drive are those
-# of one known cell. Stitching joins the scan ports straight to flops, and
-# buffer_ports skips inputs under case analysis, so each bare input gets a
-# buffer here by name. Clock ports keep their root gates.
+# Every port meets a buffer of its own at its pin, so that the chip sees the
+# load and drive of one known cell across one short wire. Clock ports keep
+# their root gates.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     lappend clock_ports [get_full_name $source]
   }
-}
-
-proc bare_port {port} {
-  set net [$port getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
 }
 
 # Every output gets a driver of its own at its pin, sized for the receiving
@@ -48,13 +34,23 @@ set output_drivers {
   scan_out*     BUFx2_ASAP7_75t_R
 }
 
-proc output_driver {name} {
-  foreach {pattern master} $::output_drivers {
+# Inputs get the smallest buffer that drives their first stretch of wire.
+# The resets and the test controls fan out over the whole block.
+set input_drivers {
+  core_rst_n BUFx4_ASAP7_75t_R
+  fab_rst_n  BUFx4_ASAP7_75t_R
+  scan_en    BUFx4_ASAP7_75t_R
+  test_mode  BUFx4_ASAP7_75t_R
+  *          BUFx2_ASAP7_75t_R
+}
+
+proc port_driver {drivers name} {
+  foreach {pattern master} $drivers {
     if {[string match $pattern $name]} {
       return $master
     }
   }
-  error "no driver size for output $name"
+  error "no driver size for port $name"
 }
 
 # Inside the core, at the pin
@@ -69,25 +65,40 @@ proc pin_site {port master} {
 
 # insert_buffer on an output net would put the buffer ahead of the net's
 # other loads as well, so an output's buffer is wired by hand and drives the
-# port alone.
+# port alone. Inputs are wired the same way.
 set port_buffers {}
+set port_nets {}
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {[$port getName] in $clock_ports || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     continue
   }
   set name [regsub -all {[^A-Za-z0-9]+} [$port getName] _]
+
+  # An input's loads move to the buffer's output, and the port keeps its
+  # net. A first cell left deep inside the block (core_rst_n's inverter 39
+  # um in) gives the port an RC net that a lumped pin capacitance in the
+  # timing models does not describe.
   if {[$port getIoType] eq "INPUT"} {
-    if {[bare_port $port]} {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
-        -buffer_name port_buffer_$name -net_name ${name}_buffered
+    set master   [[ord::get_db] findMaster [port_driver $input_drivers [$port getName]]]
+    set buffer   [odb::dbInst_create $block $master port_buffer_$name]
+    set core_net [odb::dbNet_create $block ${name}_buffered]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $core_net
     }
+    $buffer setLocation {*}[pin_site $port $master]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $core_net
+    lappend port_buffers $buffer
+    lappend port_nets $net
     continue
   }
 
   # The core side gives up the port's name, since the netlist writer takes a
   # net of that name for the port itself.
-  set master    [[ord::get_db] findMaster [output_driver [$port getName]]]
+  set master    [[ord::get_db] findMaster [port_driver $output_drivers [$port getName]]]
   set port_name [$net getName]
   $net rename ${name}_core
   set buffer   [odb::dbInst_create $block $master port_buffer_$name]
@@ -100,7 +111,7 @@ foreach port [$block getBTerms] {
   [$buffer findITerm Y] connect $port_net
   lappend port_buffers $buffer
 }
-puts "output port buffers: [llength $port_buffers]"
+puts "port buffers: [llength $port_buffers]"
 
 # ----------------------------------------------------------------------------
 # Repair and legalisation
@@ -122,11 +133,15 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Output buffers stay where they are legalised, at their pins, and keep
-# their size through every later repair.
+# Port buffers stay where they are legalised, at their pins, and keep their
+# size through every later repair. An input's port net is held too, so that
+# hold repair buffers behind the pin buffer and never ahead of it.
 foreach buffer $port_buffers {
   $buffer setPlacementStatus FIRM
   $buffer setDoNotTouch 1
+}
+foreach net $port_nets {
+  $net setDoNotTouch 1
 }
 
 report_design_area

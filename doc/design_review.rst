@@ -316,7 +316,20 @@ given. The findings are listed below.
        two contexts that no table point holds (integration datasheet,
        section 10).
      - make model-check and model-check-fault (seventh full run: three
-       reset transition figures fail, open in signoff/pending)
+       reset transition figures fail; eighth full run: pass)
+   * - E5
+     - The inputs had no buffer of their own at the pin. core_rst_n met an
+       INVx3 39 um inside the south edge, so its port net carried 6.2 fF of
+       RC, and the timing models' lumped pin capacitance gave an edge 2.6
+       ps faster than the netlist at func and shift SS, over the model
+       check's 2 ps.
+     - low
+     - Every input but the clocks gets its own buffer at its pin (BUFx4 on
+       the resets and test controls, BUFx2 elsewhere), fixed and
+       dont_touch, and its port net is held, so hold repair buffers behind
+       it (integration datasheet, section 5).
+     - make model-check input transition and capacitance rows (eighth full
+       run)
 
 2 Coverage
 ==========
@@ -339,9 +352,10 @@ The status of the covering tests is listed below.
    model check, early and late libraries         pass at every group, mode and corner, sixth full run
    ECO wire comparison                           pass, 0 held nets changed, sixth full run
    ECO port registers against the sign-off       114 and 1054, equal, sixth full run
-   spare-cell rule and its failing case          pass, seventh full run (farthest cell 24.9 um)
-   output transition limits in the SDCs          pass, seventh full run, electrical check
-   metal-only drill against the release          instances, base layers and wires equal, seventh full run
-   model check at two unmeasured contexts        fails on 3 reset transition figures, seventh full run (open)
+   spare-cell rule and its failing case          pass, eighth full run (farthest cell 24.9 um)
+   output transition limits in the SDCs          pass, eighth full run, electrical check
+   metal-only drill against the release          instances, base layers and wires equal, eighth full run
+   model check at two unmeasured contexts        pass at every group, mode, corner and context, eighth full run
+   buffer at every input pin                     pass, eighth full run (reset transition +0.2 ps, limit 2)
 
 A row stays open until every test named in it passes.

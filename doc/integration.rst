@@ -23,7 +23,7 @@ Port behaviour and packet formats are given in the Stresa-MFNR interface
 specification, and the design in the Stresa-MFNR burst merge specification.
 This datasheet gives what the chip must connect and time. Its figures were
 read from the views that ``make handoff`` built from the final database of
-the seventh full run, the release 1.2 run, unless a figure names another
+the eighth full run, the release 1.2 run, unless a figure names another
 run.
 
 2 Ports
@@ -81,14 +81,14 @@ derates, and the delay of the sign-off's driving cell into the clock pin is
 taken out of them (section 10.2). The values in the func models of the
 release 1.2 views are listed below, rise edge, in ps. The block's own
 clock tree figures, which count from the clock port with that driving cell,
-read 274.2 to 343.6 ps at SS for core_clk.
+read 275.4 to 346.5 ps at SS for core_clk.
 
 .. code-block:: text
 
    Corner   core_clk min   core_clk max   fab_clk min   fab_clk max
-   SS       194.4          298.8          113.1         153.9
-   TT       151.7          232.2          87.1          121.3
-   FF       126.8          199.5          73.4          104.8
+   SS       195.1          301.0          112.6         153.5
+   TT       151.4          232.4          86.9          120.6
+   FF       125.5          198.8          73.1          103.9
 
 The chip's tree must deliver each clock to its port so that the chip's
 registers on the block's ports are clocked at the block's mean arrival. The
@@ -139,27 +139,41 @@ off with are a BUFx2_ASAP7_75t_L at every input and 4 fF at every output.
 In shift mode both clocks run at 10 ns, scan_en and test_mode are 1, and the
 resets are timed as data on their own clocks.
 
-Every output port is driven by a buffer of its own, placed at its pin,
-fixed and kept at its size through every repair, so the transition at the
-port is that of one short wire. The SDCs limit each output group's
-transition as listed below, in both modes and at every corner, and the
-sign-off's electrical check judges those limits. The output stream and
-tile_ready are held well inside the cells' 320 ps because the finishing
-block abuts and takes the edge directly, and the fabric bridge samples
-tile_ready at the far end of its route across the ISP. The measured figures
-are the worst late transitions of each group with the 4 fF load, read by
-the netlist sessions of the model check on the release 1.2 views.
+Every port but the two clocks has a buffer of its own, placed at its pin,
+fixed and kept at its size and threshold through every repair. An output
+port's transition is therefore that of one short wire, and an input port's
+load is one buffer's input pin and a wire of about 2 um. The SDCs limit each
+output group's transition as listed below, in both modes and at every
+corner, and the sign-off's electrical check judges those limits. The output
+stream and tile_ready are held well inside the cells' 320 ps because the
+finishing block abuts and takes the edge directly, and the fabric bridge
+samples tile_ready at the far end of its route across the ISP. The measured
+figures are the worst late transitions of each group with the 4 fF load,
+read by the netlist sessions of the model check on the release 1.2 views.
 
 .. code-block:: text
 
    Ports                                 Driver at the pin     Limit    SS        TT        FF
-   m_axis_tdata, tvalid, tlast, tuser    BUFx4_ASAP7_75t_R     80 ps    31.4 ps   20.5 ps   15.0 ps
-   s_axis_tready                         BUFx4_ASAP7_75t_R     80 ps    25.6 ps   16.6 ps   12.0 ps
-   scan_out                              BUFx2_ASAP7_75t_R     200 ps   43.2 ps   26.7 ps   18.7 ps
+   m_axis_tdata, tvalid, tlast, tuser    BUFx4_ASAP7_75t_R     80 ps    31.0 ps   20.2 ps   14.7 ps
+   s_axis_tready                         BUFx4_ASAP7_75t_R     80 ps    25.5 ps   16.6 ps   11.9 ps
+   scan_out                              BUFx2_ASAP7_75t_R     200 ps   43.0 ps   26.6 ps   18.6 ps
 
-Inputs have no buffer of their own at the pin. core_rst_n, for example,
-meets its first cell 39 um inside the edge, so its port net carries 6.2
-fF.
+The input buffers and the largest pin capacitance of each input group, as
+the func models give it, are listed below.
+
+.. code-block:: text
+
+   Ports                                 Buffer at the pin     SS        TT        FF
+   s_axis_tdata, tvalid, tlast           BUFx2_ASAP7_75t_R     0.88 fF   0.91 fF   0.95 fF
+   m_axis_tready                         BUFx2_ASAP7_75t_R     0.65 fF   0.68 fF   0.72 fF
+   scan_in                               BUFx2_ASAP7_75t_R     0.67 fF   0.70 fF   0.74 fF
+   scan_en, test_mode                    BUFx4_ASAP7_75t_R     0.66 fF   0.69 fF   0.73 fF
+   core_rst_n, fab_rst_n                 BUFx4_ASAP7_75t_R     0.69 fF   0.72 fF   0.76 fF
+
+In release 1.2's first run (the seventh full run) the inputs had no buffer
+of their own. core_rst_n met an inverter 39 um inside the edge, and its
+port net carried 6.2 fF, which the models' lumped pin capacitance did not
+describe (section 10.3).
 
 The reset bounds are given to the chip as the block's SDC gives them, a
 ``set_max_delay -ignore_clock_latency`` of one period to the block's reset
@@ -326,14 +340,14 @@ read by the netlist sessions of the model check.
 .. code-block:: text
 
    Corner   core_clk   fab_clk
-   SS       105.3      52.4
-   TT       70.6       36.0
-   FF       52.4       27.6
+   SS       106.1      53.4
+   TT       71.3       36.8
+   FF       52.7       28.2
 
 A slower edge at a clock pin delays the whole tree. An OpenSTA session
-with the routed netlist, SPEF and func SDC at SS, with an ideal edge set at
-the clock ports in place of the driving cell, read the earliest and latest
-arrival of the rising clock edge at the block's sinks listed below, in ps.
+with the routed netlist, SPEF and func SDC of the seventh full run at SS,
+with an ideal edge set at the clock ports in place of the driving cell,
+read the earliest and latest arrival of the rising clock edge at the block's sinks listed below, in ps.
 
 .. code-block:: text
 
@@ -458,31 +472,31 @@ arcs. ``make model-check-fault`` shows it failing on a late clock-to-output
 arc made 40 ps faster, in each of the three contexts. The results are kept
 in the run record "Model check of the Liberty views".
 
-The release 1.1 views, rebuilt with these tables, passed at every group,
-mode, corner and context. The range of the model's slack less the
-reference over the seven port groups is listed below, in ps, with the
-widest output transition difference. The input capacitances agreed to
-0.001 fF, the transitions at the input pins to 0.2 ps and the clock
-arrivals at the sinks to 0.01 ps.
+On the release 1.2 views every figure passed at every group, mode, corner
+and context. The range of the model's slack less the reference over the
+seven port groups is listed below, in ps, with the widest output
+transition difference. The input capacitances agreed to 0.001 fF, the
+transitions at the input pins to 0.2 ps and the clock arrivals at the
+sinks to 0.01 ps.
 
 .. code-block:: text
 
    Mode   Corner   Context   Setup           Hold            Transition
-   func   SS       base      -0.2 to +0.2    0.0 to +0.7     -1.1
-   func   SS       driver    -0.1 to +0.3    -0.1 to +0.5    +0.4
-   func   SS       ramp      -0.8 to 0.0     0.0             -0.5
-   func   TT       base      -0.1 to +0.1    0.0 to +0.5     -0.8
-   func   TT       driver    -0.1 to 0.0     0.0 to +0.3     +0.2
-   func   TT       ramp      0.0             -0.2 to 0.0     -0.7
-   func   FF       base      -0.1 to +0.1    0.0 to +0.4     -0.6
-   func   FF       driver    -0.1 to 0.0     0.0 to +0.3     -0.2
-   func   FF       ramp      0.0             -0.1 to 0.0     -0.4
-   shift  SS       base      -0.2 to +0.2    0.0 to +0.7     -1.1
-   shift  SS       driver    -0.1 to +0.3    -0.1 to +0.5    +0.4
-   shift  SS       ramp      -0.8 to 0.0     0.0             -0.5
-   shift  FF       base      -0.1 to +0.1    0.0 to +0.4     -0.6
-   shift  FF       driver    -0.1 to 0.0     0.0 to +0.3     -0.2
-   shift  FF       ramp      0.0             -0.1 to 0.0     -0.4
+   func   SS       base      -0.1 to 0.0     0.0 to +0.7     -0.4
+   func   SS       driver    -0.1 to 0.0     0.0 to +0.5     -0.5
+   func   SS       ramp      -0.3 to 0.0     0.0 to +0.3     -0.6
+   func   TT       base      -0.1 to 0.0     0.0 to +0.5     -0.2
+   func   TT       driver    0.0             0.0 to +0.3     -0.4
+   func   TT       ramp      -0.3 to 0.0     -0.1 to +0.3    -0.4
+   func   FF       base      -0.1 to 0.0     0.0 to +0.3     -0.2
+   func   FF       driver    0.0             0.0 to +0.2     -0.3
+   func   FF       ramp      -0.3 to 0.0     0.0 to +0.3     +0.3
+   shift  SS       base      -0.2 to 0.0     0.0 to +0.7     -0.4
+   shift  SS       driver    -0.2 to 0.0     0.0 to +0.5     -0.5
+   shift  SS       ramp      -0.3 to 0.0     0.0 to +0.3     -0.6
+   shift  FF       base      -0.1 to 0.0     0.0 to +0.3     -0.2
+   shift  FF       driver    -0.2 to 0.0     0.0 to +0.2     -0.3
+   shift  FF       ramp      -0.3 to 0.0     0.0 to +0.3     +0.3
 
 No port group therefore needs flat timing at the chip. The largest
 optimism, +0.7 ps on hold at SS, comes from the interpolation of the check
@@ -492,15 +506,12 @@ were scalar, read tile_input setup 46.2 ps optimistic at func SS. The reset
 ports have no hold check in func mode, in the netlist and in the models
 alike.
 
-On the release 1.2 views every setup, hold, capacitance, output transition
-and clock figure passed at every group, mode, corner and context, and three
-figures failed: the reset ports' input transition at the sign-off's
-context reads 2.6 ps faster in the models than in the netlist at SS (40.40
-against 43.05 ps) and 2.3 ps at func TT, over the check's 2 ps. core_rst_n
-has no buffer at its pin (section 5), and a lumped pin capacitance does not
-give the edge of its 6.2 fF RC net. A chip driver on the reset ports
-therefore sees an edge up to 2.6 ps slower than the models give, on an
-asynchronous input whose bound is one clock period.
+The first views of release 1.2, from the seventh full run, failed on three
+figures: the reset ports' input transition read 2.6 ps faster in the models
+than in the netlist at func and shift SS and 2.3 ps at func TT, over the
+check's 2 ps. core_rst_n then had no buffer at its pin and drove a 6.2 fF
+RC net, which a lumped pin capacitance does not describe. With a buffer at
+every input pin (section 5) the same figure agrees to 0.2 ps.
 
 11 Caveats
 ==========

@@ -46,11 +46,13 @@ the rules that stock blocks keep clean.
    spares, ports, first ECO     sign-off (FAIL)   +30.8       0            -63.5 0         0    13,947 um2  seventh_full_run.rst
    ECO, moves within 10 um      sign-off groups   +44.4       0            +0.9  0         -    -           seventh_full_run.rst
    full run 7, clean checkout   sign-off (PASS)   +44.4       0            +0.9  0         0    13,944 um2  seventh_full_run.rst
+   input buffers, detail place  detailed place    +37.4       0            -     -         -    -           eighth_full_run.rst
+   full run 8, clean checkout   sign-off (PASS)   +59.2       0            +1.3  0         0    13,946 um2  eighth_full_run.rst
 
 The platform derivation and the outline are recorded in
 platform_seven_layers.rst and synthesis_outline.rst. The placed layout
 picture is placed_layout.png, of the third full run, and the routed one
-routed_layout.png, of the seventh full run's final database, both drawn
+routed_layout.png, of the eighth full run's final database, both drawn
 by ``make layout-picture`` (``PICTURE_ODB`` and ``PICTURE_PNG`` select the
 database and the file), with cells coloured by
 unit and the macros in dark grey. Clock tree experiments after full run 1

@@ -19,7 +19,8 @@ scratch 1, four in scratch 2), with their tie nets routed and every other
 wire held. The third was the development database with the spare grid of
 section 9.1 and a buffer at every output port. The drill was then run on
 the release 1.2 database of the seventh full run (section 8), whose ECO no
-longer moves registers to far-driven clock nets.
+longer moves registers to far-driven clock nets, and on that of the eighth
+full run, which adds a buffer at every input pin (section 10).
 
 2 Change
 ========
@@ -362,3 +363,61 @@ every check again on the same drill database and wrote the drill's rows of
 
 The record check is not applicable in a recording run, so the drill's
 record has not yet been compared with a later run.
+
+10 Release 1.2 database with input buffers
+==========================================
+
+In the clone of the eighth full run, ``make drill-source drill-synth``
+built the drill copy and its netlist, and ``make drill-layout
+METAL_THREADS=3`` ran the stage on build/flow/final.odb in 11 min 7 s
+(stage 614 s, 231 s of it detailed routing and holding). It took the same
+eight spares as on the seventh run's database and routed 19 nets again,
+with 99,401 held. The input buffers renamed one tap: m_axis_tready now
+reaches the drill's NAND2 as m_axis_tready_buffered, the pin buffer's
+output.
+
+.. code-block:: text
+
+   Spares taken: 8
+     spare_g40_nand2_1 nand2     spare_g34_inv1_1 inv1     spare_g34_nor2_1 nor2
+     spare_g28_dff_0 dff         spare_g34_inv1_0 inv1     spare_g34_xnor2_0 xnor2
+     spare_g28_inv1_0 inv1       spare_g28_nor2_1 nor2
+   Mending: 0 slew buffers, 0 hold buffers
+
+The stage's own timing, func mode, is listed below, in ps.
+
+.. code-block:: text
+
+   Figure            Release, extracted   After the ECO, extracted
+   setup WNS, SS     +59.2                +59.2
+   hold WNS, SS      +25.1                +25.1
+   setup WNS, FF     +268.4               +261.9
+   hold WNS, FF      +7.9                 +7.9
+   slew, cap         0, 0                 0, 0
+
+Every drill check passed, and each failing case failed as it must.
+
+.. code-block:: text
+
+   eco instances: 860686 in the release, 860686 in the drill
+   eco instances: 0 missing, 0 added, 0 changed             (SLVT twin: 1 changed, fails as required)
+   base layers: PASS, 34 layers compared                    (moved inverter, fails as required)
+   eco wires: 19 nets on new or changed cells (0.02%), 0 neighbours beside them routed again
+   PASS every unchanged net keeps its wires
+   drill-bench, drill-bench-released, drill-bench-released-rtl, drill-bit11-fault: pass
+   drill-reset-four-state and its fault, drill-power-sources-check: pass
+
+``signoff run signoff/stresa_mfnr_drill.toml -j 4 --record`` then ran
+every check on the drill's database and renewed the drill's rows of
+``runs/signoff.csv`` in 38 minutes.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed (ports, placement, base_layers, pins, pin_order, outline: 0 changes)
+   PASS  equiv        6 of 6 items passed (12943 of 12943 registers' next states, 83 of 83 outputs)
+   PASS  slack        36 of 36 items passed (setup +59.2 ps at SS, hold +1.3 ps at FF)
+   SIGNOFF PASS stresa_mfnr_drill: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The drill's synthesis gave 95,502 cells (89,079 without buffers and ties).
+As in section 9, the record check is not applicable in a recording run, so
+the renewed drill rows have not been compared with a later run.

@@ -281,7 +281,7 @@ follows.
 ===================
 
 On the views of the seventh full run (release 1.2), ``make -j3
-model-check`` compared 448 figures and failed on three, all the reset
+model-check`` compared 451 figures and failed on three, all the reset
 ports' input transition at the sign-off's context.
 
 .. code-block:: text
@@ -299,11 +299,29 @@ everywhere. The miss stands in signoff/pending. In ``make
 model-check-fault`` the planted arc failed in all three contexts, and the
 target's count of exactly those failures failed on the reset miss.
 
-7 Unchecked
+7 Release 1.2 views with input buffers
+======================================
+
+Every input but the clocks now has a buffer of its own at its pin. On the
+views of the eighth full run ``make -j3 model-check`` took 6 min 34 s and
+passed all 451 figures. The reset rows read as follows at func SS.
+
+.. code-block:: text
+
+   func  SS     base    reset          setup                     438.07    438.07    437.97       -0.1  pass
+   func  SS     base    reset          capacitance                0.688     0.688     0.688     +0.000  pass
+   func  SS     base    reset          transition_input            9.56      9.56      9.78       +0.2  pass
+   model check: PASS
+
+The reset ports' capacitance fell from 6.224 to 0.688 fF, a BUFx4's input
+and about 2 um of wire. ``make model-check-fault`` found the planted arc in
+all three contexts, and its count of exactly those failures passed.
+
+8 Unchecked
 ===========
 
-Sections 3 to 5 were run on the release 1.1 database, and section 6 on the
-release 1.2 views. The clock pins' transition
+Sections 3 to 5 were run on the release 1.1 database, and sections 6 and 7
+on the release 1.2 views. The clock pins' transition
 indexes no table, and the clock ports kept the sign-off's driver in every
 context, so a chip clock edge away from the sign-off's is covered only by
 the sweep at func SS in the datasheet. The check's contexts vary the data

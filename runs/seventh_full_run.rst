@@ -1,11 +1,11 @@
 .. ==========================================================================
 .. seventh_full_run.rst
-.. Seventh full run, the release 1.2 run
+.. Seventh full run, the first release 1.2 run
 .. ==========================================================================
 
-====================================
-Seventh full run: the release 1.2 run
-====================================
+===========================================
+Seventh full run: the first release 1.2 run
+===========================================
 
 1 Development run
 =================
@@ -191,7 +191,7 @@ c5918ba), and the clone was fast-forwarded to that commit during the
 sign-off, which reads neither file that it changed.
 
 ``make -j3 model-check`` took 6 min 9 s and failed on three figures of the
-448 compared, all on the reset ports' input transition at the sign-off's
+451 compared, all on the reset ports' input transition at the sign-off's
 context.
 
 .. code-block:: text
@@ -250,3 +250,7 @@ and the second passed the group with 2 of 2 items.
   database after their fixes. They passed in this run.
 - The latest-sink rule of the ECO is tuned to this tree (345 ps, groups
   behind one gate). It was run on this database only.
+
+The reset transition miss was mended by a buffer at every input pin, and
+release 1.2 was signed off again by the run recorded in "Eighth full run:
+the release 1.2 run with input buffers".

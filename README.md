@@ -10,21 +10,20 @@ seven-layer ASAP7 stack (M1 to M7).
 
 ![Routed layout](runs/routed_layout.png)
 
-The picture is the routed database of the seventh full run, with cells
+The picture is the routed database of the eighth full run, with cells
 coloured by unit, the SRAM macros in dark grey and the M6 and M7 straps in
 pale colours below the cells. `make layout-picture` draws it
 (`scripts/unit_boxes.py`, then `scripts/unit_picture.py`).
 
-**Status: SIGNOFF PASS, release 1.2.** The seventh full run (record
-`runs/seventh_full_run.rst`) was one `make signoff SIGNOFF_FLAGS=--record`
-in a clean clone with an empty build folder, from synthesis to GDS, the
-sign-off and the own checks. It gave SIGNOFF PASS with 28 checks passed
-and none failed, and every own check passed with its failing case. The clone started at
-fba1644 and was fast-forwarded to the release commit during the run, before
-any file that differs was read (record, section 2). The hand-off model
-check fails on three figures, the reset ports' input transition, which
-stand open in `signoff/pending`. The figures below come from the
-seventh run.
+**Status: SIGNOFF PASS, release 1.2.** The eighth full run (record
+`runs/eighth_full_run.rst`) was one `make signoff SIGNOFF_FLAGS=--record`
+in a clean clone of the release commit a877ae4 with an empty build folder,
+from synthesis to GDS, the sign-off and the own checks. It gave SIGNOFF
+PASS with 28 checks passed and none failed, and every own check passed
+with its failing case. In the same clone the hand-off views, the model
+check at every group, mode, corner and context, the metal-only drill and
+`signoff run --release` passed. The figures below come from the eighth
+run.
 
 ## RTL freeze
 
@@ -35,28 +34,28 @@ a report, a review or a failing test, named in its commit.
 
 ## Targets
 
-Each target is listed below with the seventh full run's figure.
+Each target is listed below with the eighth full run's figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput (bench_tile_cycles) | at most 128 | 128.00 | seventh full run, `bench` |
-| Setup, func and shift, every corner, routed | no negative slack | +44.4 ps at SS (func) | seventh full run, `slack` |
-| Hold, func and shift, every corner, routed | no negative slack | +0.9 ps at FF (s_axis input), +8.0 ps at FF between registers, +15.5 ps at SS | seventh full run, `slack` |
-| Clock insertion delay, every corner | at most 350 ps | 274.2 to 343.6 ps SS, 206.5 to 262.4 ps TT, 167.7 to 221.4 ps FF | seventh full run, `make clock-tree-figures` |
-| Clock skew, every corner | at most 80 ps | 69.4 ps SS, 55.9 ps TT, 53.7 ps FF | seventh full run, `make clock-tree-figures` |
-| Port-register skew, func | at most 45 ps (core_clk), 62.5 ps (fab_clk) | 38.2 ps core_clk, 11.6 ps fab_clk, at SS | seventh full run, `clocks` |
-| Clock-pin slew at TT | at most 60 ps | 48.6 ps | seventh full run, `clocks` |
-| Slew at SS | at most 0.32 ns | worst 0.287 ns, none over | seventh full run, `electrical` |
-| Output transition (SDC, every corner) | 80 ps streams and tile_ready, 200 ps scan_out | 31.4 ps stream, 25.6 ps tile_ready, 43.2 ps scan_out, at SS | seventh full run, `electrical`, `make model-check` |
-| SLVT share of logic instances | at most 25% | 22.15% | seventh full run, `make slvt-share` |
-| Idle cell power against full load | at most 15% | 4.7% | seventh full run, `make idle-power` |
-| Grid share of M6 and M7 tracks | at most 35% each | 29.7% (M6), 33.8% (M7) | seventh full run, `make grid-share` |
-| Static IR drop per rail | at most 3% | 2.38% VDD, 2.40% VSS (16.8 mV) | seventh full run, `ir` |
-| No M8, M9, V7 or V8 shapes in the GDS | none | none | seventh full run, `make gds-layers` |
-| Utilisation | 52% | 52.3% | seventh full run, `placement` |
-| Die area (frozen outline) | 50,390 to 50,400 um2 | 50,395.1 um2 | seventh full run, `goals` |
-| Standard cells | about 100,000 planned (specification, section 3.7), 150,000 allowed | 95,542 after synthesis, 99,298 placed with the spares | seventh full run, `size` and `placement` |
-| Spare cells (specification, section 9.1) | about 1% of logic, every placed cell within 30 um of a group | 943 in 41 groups, 0.95% of 99,298 logic instances, farthest cell 24.9 um | seventh full run, `make spare-grid` |
+| Throughput (bench_tile_cycles) | at most 128 | 128.00 | eighth full run, `bench` |
+| Setup, func and shift, every corner, routed | no negative slack | +59.2 ps at SS (func) | eighth full run, `slack` |
+| Hold, func and shift, every corner, routed | no negative slack | +1.3 ps at FF (s_axis input), +7.9 ps at FF between registers, +23.9 ps at SS | eighth full run, `slack` |
+| Clock insertion delay, every corner | at most 350 ps | 275.4 to 346.5 ps SS, 205.4 to 263.0 ps TT, 166.7 to 221.0 ps FF | eighth full run, `make clock-tree-figures` |
+| Clock skew, every corner | at most 80 ps | 71.1 ps SS, 57.5 ps TT, 54.4 ps FF | eighth full run, `make clock-tree-figures` |
+| Port-register skew, func | at most 45 ps (core_clk), 62.5 ps (fab_clk) | 38.5 ps core_clk, 11.2 ps fab_clk, at SS | eighth full run, `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 45.7 ps | eighth full run, `clocks` |
+| Slew at SS | at most 0.32 ns | worst 0.288 ns, none over | eighth full run, `electrical` |
+| Output transition (SDC, every corner) | 80 ps streams and tile_ready, 200 ps scan_out | 31.0 ps stream, 25.5 ps tile_ready, 43.0 ps scan_out, at SS | eighth full run, `electrical`, `make model-check` |
+| SLVT share of logic instances | at most 25% | 22.15% | eighth full run, `make slvt-share` |
+| Idle cell power against full load | at most 15% | 4.7% | eighth full run, `make idle-power` |
+| Grid share of M6 and M7 tracks | at most 35% each | 29.7% (M6), 33.8% (M7) | eighth full run, `make grid-share` |
+| Static IR drop per rail | at most 3% | 2.38% VDD, 2.40% VSS (16.8 mV) | eighth full run, `ir` |
+| No M8, M9, V7 or V8 shapes in the GDS | none | none | eighth full run, `make gds-layers` |
+| Utilisation | 52% | 52.3% | eighth full run, `placement` |
+| Die area (frozen outline) | 50,390 to 50,400 um2 | 50,395.1 um2 | eighth full run, `goals` |
+| Standard cells | about 100,000 planned (specification, section 3.7), 150,000 allowed | 95,542 after synthesis, 99,312 placed with the spares | eighth full run, `size` and `placement` |
+| Spare cells (specification, section 9.1) | about 1% of logic, every placed cell within 30 um of a group | 943 in 41 groups, 0.95% of 99,312 logic instances, farthest cell 24.9 um | eighth full run, `make spare-grid` |
 
 ## Closed and open
 
@@ -66,8 +65,8 @@ the model), coverage and mutants at their bars, the seven-layer platform
 derivation, constraints for the func and shift modes with output
 transition limits, the flow from synthesis to GDS with 943 fixed spare
 cells and a routed ECO that routes only its changed nets, the metal-only
-ECO stage with its drill, the sign-off, and the timing models (whose
-check fails on three figures, below). In the seventh full run the sign-off passed
+ECO stage with its drill, the sign-off, and the timing models. In the
+eighth full run the sign-off passed
 size, structure, design, bench, coverage, crossings, equivalence, the RTL
 comparison, gate-level simulation, placement, macros, grid, power, IR drop,
 routing, DRC, LVS, parasitics, corners, slack, electrical, clocks,
@@ -83,16 +82,15 @@ them, in a run that recorded its figures (`runs/metal_eco_drill.rst`).
 
 Open or thin:
 
-- Hold is met with +0.9 ps at FF on the s_axis_tdata inputs, whose
-  minimum input delay is 0 ps, and +8.0 ps between registers. Setup is
-  +44.4 ps at SS, on a core-reset fan-out path. The latest SS clock sink
-  is 6.4 ps inside the insertion limit, and the core_clk port-register skew
-  7.2 ps inside its 45.45 ps.
-- `make model-check` fails on three figures: the reset ports' input
-  transition reads up to 2.6 ps faster in the models than in the routed
-  netlist (limit 2 ps), because core_rst_n has no buffer at its pin and
-  drives a 39 um, 6.2 fF net. It stands in `signoff/pending`. A buffer at
-  every input pin is the fix and needs a run from detailed placement.
+- Hold is met with +1.3 ps at FF on the s_axis_tdata inputs, whose
+  minimum input delay is 0 ps, and +7.9 ps between registers. Setup is
+  +59.2 ps at SS, in the Wiener lane. The latest SS clock sink is 3.5 ps
+  inside the insertion limit, and the core_clk port-register skew 6.9 ps
+  inside its 45.45 ps.
+- The flow SDC bounds core_rst_n at one core period through the test
+  bypass to s_axis_tready, a path that only shift mode has, at 10 ns. It
+  is the flow's worst setup path (+15.1 ps after the ECO), which the
+  sign-off does not time at that bound.
 - Four mutants survive the top bench (7, 17, 22 and 109). None changes a
   port in any bench run; the FIFO, sequencer and front-end unit tests,
   which run in CI, catch 7, 17 and 109, and 22 breaks no stated rule
@@ -110,8 +108,9 @@ Open or thin:
 - The ECO's clock changes are local rules for this tree. Port registers
   more than 30 ps after their clock's mean move up one buffer only where
   that buffer's driver stands within 10 um, and the latest gated groups
-  lose one buffer level. In this run 6 port registers moved and the 8 leaves of the two latest groups
-  moved onto their gates, removing 2 buffers.
+  lose one buffer level. In the eighth run 5 port registers moved and the
+  8 leaves of the two latest groups moved onto their gates, removing 2
+  buffers.
 - The metal-only drill's spare register is off the scan chains, and the
   metal-only stage times the func mode at SS and FF only
   (`runs/metal_eco_drill.rst`).
@@ -178,34 +177,35 @@ detailed routing are those of release 1.0. What changed:
 - CI runs the flow first with four threads and the early run in one wave,
   1,061 s against 1,334 s.
 
-Release 1.2 is the design at commit c5918ba, signed off by the seventh
-full run (`runs/seventh_full_run.rst`). The clone of that run started at fba1644 and was fast-forwarded to
-b68eaff before the ECO stage read `flow/eco.tcl`, the only flow file that
-differs, and to c5918ba during the sign-off, which changed only the CI log
-and the hand-off SDC check. In the same clone `signoff run
-signoff/stresa_mfnr.toml --release` gave SIGNOFF PASS with 29 checks passed, the comparison with
-`runs/signoff.csv` included, `make -j3 handoff` built every
-view with its read-back checks, `make model-check` failed on the three
-reset figures above, and the drill ran on the final database. The RTL and the outline
-are those of release 1.0. What changed:
+Release 1.2 is the design at commit a877ae4, signed off by the eighth
+full run (`runs/eighth_full_run.rst`), one clean-checkout `make signoff
+SIGNOFF_FLAGS=--record` at that commit. In the same clone `make -j3
+handoff` built every view with its read-back checks, `make model-check`
+passed all 451 figures, the drill ran on the final database with its own
+recorded sign-off, and `signoff run signoff/stresa_mfnr.toml --release`
+gave SIGNOFF PASS with 29 checks passed, the comparison with the
+`runs/signoff.csv` that this run recorded included.
+
+The first run of release 1.2, the seventh full run at c5918ba
+(`runs/seventh_full_run.rst`), passed the sign-off, but its model check
+failed on the reset ports' input transition, and its checkout moved during
+the run. The RTL and the outline are those of release 1.0. What changed:
 
 - 41 groups of 23 spare cells (943, 0.95% of the logic instances) are placed and fixed
   before global placement, tied off, dont_touch and off the scan chains
   (specification, section 9.1). `make spare-grid` checks the rule on the
   final database.
-- Every output port has its own buffer at its pin, and the SDCs limit the
-  output transition of each port group (integration datasheet, section 5).
-  In release 1.1 scan_out switched in 393 ps at SS and the output stream in
-  210 ps.
+- Every port but the clocks has its own buffer at its pin, and the SDCs
+  limit the output transition of each port group (integration datasheet,
+  section 5). In release 1.1 scan_out switched in 393 ps at SS and the
+  output stream in 210 ps, and core_rst_n met its first cell 39 um inside
+  the edge.
 - The timing models' setup and hold follow the input transition, their
   clock tree arcs are measured on the routed tree, and `make model-check`
   also compares at two contexts that no table was measured at.
 - The ECO moves a port register's clock only to a buffer driven within
   10 um, and takes one buffer level out of the latest gated groups.
 - A metal-only ECO stage and a drill that uses it (below).
-
-The views of release 1.2 were built by `make handoff` in the same clone,
-and the drill was run on its final database.
 
 ### Metal-only ECO
 

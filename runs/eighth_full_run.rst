@@ -186,4 +186,7 @@ the ``runs/signoff.csv`` that this run recorded included.
   worst setup path (+15.1 ps after the ECO) and was left as it is.
 - 11_global_route.odb of two runs with the same inputs and thread count
   differed in one list. The cause was not traced.
-- CI was not run on the release commit before the landing.
+- CI (``.ci/run`` with an empty HOME) passed in a clean clone of 5efc888,
+  which holds the release commit's code, in 1,432 s, over its 20-minute
+  aim, with global placement at four threads taking 818 s. That clone stood
+  outside the project's folder, so its lock check had nothing to compare.

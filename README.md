@@ -95,11 +95,10 @@ Open or thin:
   port in any bench run; the FIFO, sequencer and front-end unit tests,
   which run in CI, catch 7, 17 and 109, and 22 breaks no stated rule
   (`runs/mutant_survivors.rst`).
-- CI passed in 1,321 s in a clean clone of b194811 with an empty HOME,
-  over its 20-minute aim, while the release run loaded the machine
-  (global placement took 705 s of it). A first attempt failed in the
-  sign-off's mutants group, whose harness could not start a bench script
-  ("Text file busy"), and the rerun passed.
+- CI passed in 1,432 s in a clean clone of 5efc888 with an empty HOME,
+  over its 20-minute aim, with nothing else running. Global placement at
+  four threads took 818 s of it. The clone stood outside the project's own
+  folder, so the lock check had nothing to compare there.
 - The timing models are measured in the same routed netlist that the
   check compares them with, so their agreement at the sign-off's context is
   partly built in. The check also compares at a driver and a ramp context

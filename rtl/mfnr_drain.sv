@@ -30,9 +30,10 @@ module mfnr_drain (
   input  logic         m_axis_tready
 );
 
-  // Three words sustain one bin per cycle with reads every second cycle and a
-  // read latency of two, counting every read still in flight as occupied.
-  localparam int BUFFER_DEPTH = 3;
+  // Reads issue on even cycles only and reach the buffer three cycles later,
+  // and every read in flight counts as occupied. Four words keep one bin per
+  // cycle after a stall, where three would hold the next read back two cycles.
+  localparam int BUFFER_DEPTH = 4;
 
   typedef struct packed {
     logic [1:0] macro;
@@ -65,7 +66,7 @@ module mfnr_drain (
   word_tag_t           read_delay_tag   [2];
   word_tag_t           read_tag;
 
-  logic [1:0]          buffer_count;
+  logic [2:0]          buffer_count;
   logic [1:0]          in_flight;
   logic                buffer_room;
   logic                issue;
@@ -181,7 +182,7 @@ module mfnr_drain (
         buffer_read_pointer <= buffer_read_pointer == 2'(BUFFER_DEPTH - 1)
                              ? '0 : buffer_read_pointer + 2'd1;
       end
-      buffer_count <= buffer_count + 2'(buffer_write) - 2'(buffer_pop);
+      buffer_count <= buffer_count + 3'(buffer_write) - 3'(buffer_pop);
     end
   end
 

@@ -646,6 +646,21 @@ module sequencer_tb;
   bit          stalled = 1'b0;
   int          output_position = 0;
 
+  // Scripted stalls, one per tile: m_axis_tready low for a number of cycles
+  // from the cycle that offers a given bin. At bin 0, ready is held low until
+  // the first bin is offered.
+  typedef struct {
+    int bin;
+    int length;
+  } stall_t;
+
+  stall_t stall_plan [$];
+  stall_t stall;
+  bit     stall_test  = 1'b0;
+  bit     stall_armed = 1'b0;
+  int     stall_left  = 0;
+  int     stall_held  = 0;
+
   always @(posedge clock) begin
     if (core_reset) begin
       m_axis_tready <= 1'b0;
@@ -666,9 +681,41 @@ module sequencer_tb;
         output_position = (output_position + 1) % 128;
       end
 
-      m_axis_tready <= !output_hold && $urandom_range(99) < output_percent;
+      if (stall_test) begin
+        run_stall();
+      end else begin
+        m_axis_tready <= !output_hold && $urandom_range(99) < output_percent;
+      end
     end
   end
+
+  // Called once a cycle with the values of the cycle that just ended
+  function automatic void run_stall();
+    if (stall_left != 0) begin
+      stall_held += int'(m_axis_tvalid);
+      stall_left--;
+      if (stall_left == 0 && stall_held != stall.length) begin
+        fail($sformatf("stall of %0d cycles at bin %0d held a bin in %0d of them",
+                       stall.length, stall.bin, stall_held));
+      end
+    end else if (stall_armed && stall.bin == 0 && m_axis_tvalid && output_position == 0) begin
+      stall_armed = 1'b0;
+      stall_held  = 1;
+      stall_left  = stall.length - 1;
+    end else if (stall_armed && stall.bin != 0 && m_axis_tvalid && m_axis_tready
+                 && output_position == stall.bin) begin
+      stall_armed = 1'b0;
+      stall_held  = 0;
+      stall_left  = stall.length;
+    end
+
+    if (!stall_armed && stall_left == 0 && output_position == 0 && stall_plan.size() != 0) begin
+      stall       = stall_plan.pop_front();
+      stall_armed = 1'b1;
+    end
+
+    m_axis_tready <= stall_left == 0 && !(stall_armed && stall.bin == 0);
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Phase and clock enable checks
@@ -1086,6 +1133,62 @@ module sequencer_tb;
     ingest_rows = 1'b0;
   endtask
 
+  // One-frame bursts of one tile each, one scripted stall per tile. Once
+  // ready is high again, a bin must leave in every cycle until bin 127.
+  task automatic scenario_stalls(string name);
+    reset_block();
+    set_rates(100, 100, 100);
+    check_bubbles = 1'b1;
+    stall_test    = 1'b1;
+    stall_armed   = 1'b0;
+    stall_left    = 0;
+    send_burst(1);
+    for (int t = 0; t < stall_plan.size(); t++) begin
+      send_tile(t % 16, t % 4, 0, 1'(t));
+      send_end();
+    end
+    finish_scenario(name);
+    if (stall_plan.size() != 0 || stall_armed || stall_left != 0) begin
+      failed++;
+      $display("FAIL %s (%0d stalls not applied)", name, stall_plan.size() + int'(stall_armed));
+    end
+    stall_plan.delete();
+    stall_test = 1'b0;
+  endtask
+
+  task automatic scenario_one_cycle_stalls();
+    for (int bin = 0; bin < 128; bin++) begin
+      stall_plan.push_back('{bin: bin, length: 1});
+    end
+    scenario_stalls("one-cycle stall at each bin");
+  endtask
+
+  task automatic scenario_long_stalls();
+    int lengths [12] = '{2, 3, 4, 5, 6, 7, 8, 9, 16, 41, 128, 400};
+
+    foreach (lengths[l]) begin
+      for (int bin = 0; bin < 8; bin++) begin
+        stall_plan.push_back('{bin: bin + 60 * (l % 2), length: lengths[l]});
+      end
+    end
+    scenario_stalls("stalls of 2 to 400 cycles at each phase");
+  endtask
+
+  // Random ready at 90% across whole bursts
+  task automatic scenario_random_stalls();
+    reset_block();
+    set_rates(100, 100, 90);
+    check_bubbles = 1'b1;
+    send_burst(1);
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < 16; s++) begin
+        send_tile(s, s % 4, 0, 1'(b));
+      end
+    end
+    send_end();
+    finish_scenario("random stalls, 90% ready");
+  endtask
+
   task automatic scenario_core_reset();
     reset_block();
     set_rates(90, 70, 50);
@@ -1187,6 +1290,11 @@ module sequencer_tb;
     if (only == "" || only == "throughput") begin
       scenario_throughput(100);
       scenario_throughput(73);
+    end
+    if (only == "" || only == "stall") begin
+      scenario_one_cycle_stalls();
+      scenario_long_stalls();
+      scenario_random_stalls();
     end
     if (only == "" || only == "core")        scenario_core_reset();
     if (only == "" || only == "random") begin

@@ -65,8 +65,9 @@ Liberty models give them no clock-to-output arc.
 ========
 
 The two clocks are asynchronous to each other, and the chip needs no
-relation between them. The only data crossing is inside the block. The
-clocks are listed below.
+relation between them. The only data crossing is inside the block. Either
+clock may be stopped, without short pulses, while no reset is low, and the
+block waits for it. The clocks are listed below.
 
 .. code-block:: text
 
@@ -104,7 +105,8 @@ both clocks running at their functional frequencies, which is 32 fab_clk and
 44 core_clk cycles. With slower clocks the minimum is 32 fab_clk cycles or 44
 core_clk cycles, whichever is longer. The two resets may be asserted and
 released in any order and with any overlap, so the chip needs no reset
-sequencer for the block. Both clocks must run while a reset is low.
+sequencer for the block. Both clocks must run while a reset is low, and
+either may be stopped at other times (section 3).
 
 After a core reset the block sends nothing until a region drains, and
 s_axis_tready rises within 4 core_clk and then 4 fab_clk cycles of the

@@ -190,8 +190,8 @@ block in either order, the outcome is fixed as below.
    fab reset while a header waits for a         the header is discarded
    region
 
-   both resets together, in either order or     as a core reset, except that no beat is
-   overlapping                                  discarded after it
+   both resets low at once, whichever fell      as a core reset, except that no beat is
+   first                                        discarded after it
 
    s_axis beat in the first cycle that          accepted and decoded as a header, unless a core
    s_axis_tready is high after a reset          reset alone cut a packet, whose remaining beats

@@ -261,8 +261,9 @@ black level, noise model and frame count.
 The 32-bit sum therefore never saturates on legal input, and neither does
 D, whose magnitude stays below ``|B| + |E| < 2^23``. Saturation stays in the
 lane as a guard. Note that the estimate carries the rounding of RN, up to
-``n * 2^-17`` of its value, so a steady bin merged against a small noise
-term can drift by a few tens of LSB over 64 frames.
+``n * 2^-17`` of its value, so the 64-frame sum of a steady bin merged
+against a small noise term can differ from 64 B by up to about 4 * 10^-5 of
+its value, some 5,000 LSB for ``|B|`` near 2^21.
 
 3 Pipeline
 ==========
@@ -434,13 +435,16 @@ source, so at full rate a tile takes exactly 128 core cycles. Headers and
 configuration packets cost ingest no cycle, because the decoder pops the
 FIFO up to one beat per cycle into the beat queue ahead of ingest.
 
-A burst boundary costs no cycle, because each tile carries its region from
-its header and the next region opens at the next burst's first tile. The
-drain sends one bin per cycle, exactly the rate at which one-frame bursts
-merge. With one-frame bursts and m_axis_tready high a region is busy for
-about 2,800 cycles from its opening to its last drained bin, within the
-4,096 cycles that two bursts take, so ingest never waits for a free region.
-Longer bursts leave the drain idle for most of each burst.
+A burst boundary costs no cycle while a region is free for the next burst,
+because each tile carries its region from its header and the next region
+opens at the next burst's first tile. The drain sends one bin per cycle,
+exactly the rate at which one-frame bursts merge. With one-frame bursts of
+16 tiles whose macros finish in order 0 to 3 and m_axis_tready high, a
+region is busy for about 2,800 cycles from its opening to its last drained
+bin, within the 4,096 cycles that two bursts take, so ingest never waits for
+a free region. A shorter burst, or a one-frame burst whose macros finish out
+of order, can make the next burst's first header wait. Longer bursts leave
+the drain idle for most of each burst.
 
 3.7 Size
 --------
@@ -685,15 +689,18 @@ the core restarts on a header. A core reset between packets discards nothing.
 fab_reset clears the FIFO write side and the in-packet flag, and holds
 s_axis_tready low. The write pointer clears only once fab_ack shows that the
 core has seen the reset, so the core never reads a pointer that moves
-backwards. On the core side, fab_reset_core stops FIFO reads, clears the read
-pointer and the beat queue, completes a tile that was cut short with zero
-samples and marks it dropped, and returns the decoder to wait for a header,
-so that a packet being discarded up to its tlast does not swallow the first
-packet of the restarted source. A header still waiting for a free region is
-discarded with the beat queue. The fab reset also forces a new burst. The
-merging region closes, and the next tile opens a new region whatever its
-parity, because the restarted source cannot know the core's parity. The
-configuration and the regions that are draining are kept.
+backwards. On the core side, fab_reset_core stops FIFO reads and clears the
+read pointer, so every accepted beat that the decoder has not yet taken is
+lost, configuration packets among them. Beats already in the beat queue are
+kept, so a tile whose 64 data beats were all decoded is merged. A tile whose
+64 data beats were not all decoded is completed with zero samples and marked
+dropped, and a header still waiting for a free region is discarded. The
+decoder then waits for a header, so that a packet being discarded up to its
+tlast does not swallow the first packet of the restarted source. The fab
+reset also forces a new burst. The merging region closes, and the next tile
+opens a new region whatever its parity, because the restarted source cannot
+know the core's parity. The configuration and the regions that are draining
+are kept.
 
 5.4 Minimum length
 ------------------

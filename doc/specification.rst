@@ -1332,22 +1332,27 @@ make command line selects the grade for any target, and its build folder is
    Synthesis target                         ABC_CLOCK_PERIOD_IN_PS   909 ps    833 ps
    SLVT share target, placement recovery    SLVT_RECOVER_TARGET      22%       24%
    SLVT share that stops ECO setup swaps    SLVT_ECO_LIMIT           24.5%     24.5%
+   Timing net weights in global placement   GPL_REWEIGHT_OVERFLOW    placer's  64, 30%
    Routed ECO setup floor                   ECO_SETUP_FLOOR          20 ps     20 ps
    Routed ECO threshold recovery floor      ECO_RECOVER_FLOOR        40 ps     60 ps
    Setup swaps again after the ECO repair   ECO_SETUP_AFTER_REPAIR   off       on
    Drain clock branch from the port         CTS_DRAIN_BRANCH         off       on
    Flow threads                             NUM_CORES                12        8
 
-The recovery floor is the worst setup slack at or above which the routed
-ECO moves a logic cell one threshold slower (section 4.3). With
-ECO_SETUP_AFTER_REPAIR on, the ECO's setup swaps to faster thresholds run a
-second time after its clock moves and its slew and hold repair, which come
-after the first swaps and can take a path back under the floor. The drain
-branch is described in section 10.3. The thread count
-is a grade setting because the stages after scan stitching depend on it, and
-each grade's databases are built at its own count only. The functional SDC
-(``constraints/stresa_mfnr_func.sdc``) is one file for both grades and takes
-the core period from CORE_PERIOD_PS. The shift SDC is the product's.
+The recovery floor is the worst setup slack at or above which the routed ECO
+moves a logic cell one threshold slower (section 4.3). The grade's global
+placement weights the timing-critical nets again at 64% and 30% overflow.
+With the placer's own points its second pass came at 19%, and the placement
+then diverged, its wire length growing from 438 to 822 mm before it reached
+its overflow target. With ECO_SETUP_AFTER_REPAIR on, the ECO's setup swaps
+to faster thresholds run a second time after its clock moves and its slew
+and hold repair, which come after the first swaps and can take a path back
+under the floor. The drain branch is described in section 10.3. The thread
+count is a grade setting because the stages after scan stitching depend on
+it, and each grade's databases are built at its own count only. The
+functional SDC (``constraints/stresa_mfnr_func.sdc``) is one file for both
+grades and takes the core period from CORE_PERIOD_PS. The shift SDC is the
+product's.
 
 10.2 Sum-store read budget
 --------------------------

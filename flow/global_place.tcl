@@ -170,9 +170,18 @@ foreach macro [$block getInsts] {
 # Global placement
 # ----------------------------------------------------------------------------
 
+# A grade may set the overflows at which the timing-driven passes weight the
+# nets again. At 0.833 ns the placer's own second pass, at 19% overflow, left
+# it too few iterations, and its wire length grew by 88% before it converged.
+set timing_options {}
+if {[info exists ::env(GPL_REWEIGHT_OVERFLOW)]} {
+  lappend timing_options -timing_driven_net_reweight_overflow $::env(GPL_REWEIGHT_OVERFLOW)
+}
+
 global_placement \
   -timing_driven \
   -routability_driven \
+  {*}$timing_options \
   -density $::env(PLACE_DENSITY) \
   -pad_left 1 \
   -pad_right 1

@@ -13,6 +13,14 @@ export CORE_PERIOD_PS         = 833
 export ABC_CLOCK_PERIOD_IN_PS = 833
 
 # ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Overflows in percent at which global placement weights the timing-critical
+# nets again. The product leaves the placer's own.
+export GPL_REWEIGHT_OVERFLOW  = 64 30
+
+# ----------------------------------------------------------------------------
 # Threshold budget and ECO floors
 # ----------------------------------------------------------------------------
 

@@ -474,8 +474,11 @@ The status of the covering tests is listed below.
    power breakdown and its failing case          pass, ninth full run (51.156 mW, sums within 0.003%)
    per-macro sum-store assertion, parity fault   silent on the bench at 0.909 and 0.833 ns; the even copy fails on macro 3 (CI)
    product after the grade's settings            synthesis equal; stages to scan stitching, tree and ECO byte-identical to release 1.3
-   grade sign-off at 0.833 ns                    grade run 2: SIGNOFF PASS (29 checks), own checks pass; no clean-checkout run yet
+   grade sign-off at 0.833 ns                    grade run 2 (three-word drain): SIGNOFF PASS (29 checks), own checks pass; no clean-checkout run yet
    grade port paths after tree and route         grade run 2: m_axis +119.3, s_axis_tready +413.8, scan_out +120.7 ps at SS
    grade views and model check                   grade run 2: pass at every group, mode, corner and context
+   drain stall scenarios (unit test)             written; fail on the three-word buffer, pass on four words (CI)
+   four-word drain, product layout               eleventh run: sign-off fails hold at FF (-12.2 ps), clock tree figures fail
+   four-word drain, grade layout                 run 4 at f9d1f20 stopped in detailed routing, not signed off
 
 A row stays open until every test named in it passes.

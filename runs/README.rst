@@ -58,6 +58,11 @@ the rules that stock blocks keep clean.
    grade 1200, first look       detailed place    -47.3       -47.3        -     -         -    -           grade_1200_first_run.rst
    grade 1200, run 1            sign-off (FAIL)   +15.2       0            +3.0  0         0    13,650 um2  grade_1200_first_run.rst
    grade 1200, run 2            sign-off          +21.4       0            +6.0  0         0    13,630 um2  grade_1200_second_run.rst
+   grade 1200, run 3            global route stop -201.3      -            +8.3  -         -    -           eleventh_full_run.rst
+   grade 1200, reweight at 30%  detailed place    +18.0       0            -     -         -    -           eleventh_full_run.rst
+   full run 11, clean checkout  sign-off (FAIL)   +2.5        0            -12.2 0         0    13,667 um2  eleventh_full_run.rst
+   run 11 tree, drain branch    clock tree        +9.7        -            +8.2  -         -    -           eleventh_full_run.rst
+   grade 1200, run 4            detailed route    -25.1       -            +2.5  -         -    -           eleventh_full_run.rst
 
 The platform derivation and the outline are recorded in
 platform_seven_layers.rst and synthesis_outline.rst. The placed layout
@@ -77,7 +82,10 @@ clock_trunk.rst. The four mutants that the top bench cannot catch are
 traced in mutant_survivors.rst. The 1.2 GHz grade's first look at
 placement and its first full run are recorded in
 grade_1200_first_run.rst, and its second full run, with the drain's own
-clock branch, in grade_1200_second_run.rst. The routed ECO that routes only its
+clock branch, in grade_1200_second_run.rst. The eleventh full run, with the
+drain's fourth buffer word, and the grade's third and fourth runs are
+recorded in eleventh_full_run.rst, with the routed layout of the product
+in routed_layout_eleventh.png. The routed ECO that routes only its
 changed nets is recorded in eco_routing.rst, the CI time in ci_time.rst,
 the metal-only ECO drill in metal_eco_drill.rst, and the table of the
 model check of the tenth run's views in model_check.txt, which ``make

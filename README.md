@@ -15,31 +15,45 @@ coloured by unit, the SRAM macros in dark grey and the M6 and M7 straps in
 pale colours below the cells. `make layout-picture` draws it
 (`scripts/unit_boxes.py`, then `scripts/unit_picture.py`).
 
-**Status: SIGNOFF PASS, release 1.3 at 30c23e8, every target and every
-recovery aim met.** The tenth full run (record `runs/tenth_full_run.rst`)
+**Status: release 1.3 at 30c23e8 is the signed-off release. Its drain
+defect is fixed in the RTL at 2da2e94, and that design is not yet signed
+off at either level.** The tenth full run (record `runs/tenth_full_run.rst`)
 was one `make signoff SIGNOFF_FLAGS=--record` in a clean clone of 30c23e8
 with an empty build folder, from synthesis to GDS, the sign-off and the
 own checks. It gave SIGNOFF PASS with 28 checks passed and none failed,
 and every own check passed with its failing case. In the same clone the
 hand-off views, the model check, the metal-only drill and `signoff run
---release` passed, as recorded in section 7 of that record. Against
-release 1.2 the full-load cell power is 2.03 mW (3.9%) lower and setup at
-SS is +21.2 ps. The figures below come from the tenth run.
+--release` passed, as recorded in section 7 of that record. The target
+figures below come from the tenth run.
 
-**The 1.2 GHz grade (level `stresa_mfnr_1200`) passed its sign-off in a
-development checkout, and release 1.4 is not yet made.** Its second full
-run (`runs/grade_1200_second_run.rst`), from the tree stage with the
-scripts of ef82331 and the hand-off measurement of cf19fb0,
-gave SIGNOFF PASS with 29 checks passed, every own check passed with its
-failing case, and its hand-off views passed the model check
-(`runs/model_check_1200.txt`). The drain's output stage now has a clock
+Release 1.3's drain holds three words in its skid buffer. When
+m_axis_tready falls for one cycle inside a tile, the output then sends
+nothing for one cycle with ready high, so the stall costs two cycles. No
+bin is lost, doubled or reordered. Commit 2da2e94 gives the buffer a
+fourth word, and the sequencer and drain unit test checks one bin per
+cycle after stalls of every length and phase. The eleventh full run
+(`runs/eleventh_full_run.rst`), one `make signoff SIGNOFF_FLAGS=--record`
+in a clean clone of 2da2e94, missed five targets at the product: hold at
+FF (-12.2 ps on 13 endpoints), core_clk insertion (388.7 ps at SS), skew
+(141.4 ps SS, 114.3 TT, 100.8 FF), core_clk port-register skew (74.1 ps at
+SS) and clock-pin slew (118.2 ps at TT). Its setup at SS is +2.5 ps, under
+the 20 ps floor that the routed ECO aims at. Every other check of the
+sign-off and every other own check passed. The misses stand in
+`signoff/pending` with their causes. In the same run the grade's global
+placement diverged. Commit f9d1f20 gives the grade its own timing-driven
+reweighting points, and the grade's run from a clean clone of f9d1f20 was
+stopped in detailed routing, unfinished.
+
+**The 1.2 GHz grade (level `stresa_mfnr_1200`) passed its sign-off with
+the three-word drain, in a development checkout, and release 1.4 is not
+made.** Its second full run (`runs/grade_1200_second_run.rst`), from the
+tree stage with the scripts of ef82331 and the hand-off measurement of
+cf19fb0, gave SIGNOFF PASS with 29 checks passed, every own check passed
+with its failing case, and its hand-off views passed the model check
+(`runs/model_check_1200.txt`). The drain's output stage has a clock
 branch of its own from the port, which took the core_clk port-register
 skew from 86.4 to 14.6 ps at SS and the latest sink from 385.7 to
-318.0 ps, and setup at SS is +21.4 ps. The product's tree and ECO stages,
-run with the new scripts from the tenth run's inputs, wrote databases
-byte-identical to release 1.3's, as its earlier stages had. What release
-1.4 still needs is one clean-checkout `make signoff` that signs off both
-levels, with both grades' views, model checks and `signoff run --release`.
+318.0 ps, and setup at SS is +21.4 ps.
 
 ## Speed grades
 
@@ -59,8 +73,8 @@ section 10).
 | `make signoff-level GRADE=stresa_mfnr_1200` | builds and signs off one level |
 | `make flow-final GRADE=stresa_mfnr_1200` | any flow, hand-off or check target for one grade (default `stresa_mfnr`) |
 
-The grade's targets against its second full run are listed below, where
-they differ from the product's.
+The grade's targets against its second full run, with the three-word
+drain, are listed below where they differ from the product's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -79,14 +93,18 @@ they differ from the product's.
 
 ## RTL freeze
 
-The RTL is frozen as of commit fb19f72, the last change to `rtl/`, which
-the four-state reset simulation called for. The outline (281.070 by
-175.770 um core) is fixed with it. A later RTL change needs a reason from
-a report, a review or a failing test, named in its commit.
+The RTL was frozen at commit fb19f72 with the outline (281.070 by 175.770
+um core), and has changed once since, at 2da2e94: the drain's skid buffer
+holds four words instead of three, because the sequencer and drain unit
+test's stall scenarios failed on three (`runs/eleventh_full_run.rst`,
+section 1). A later RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
 
 ## Targets
 
-Each target is listed below with the tenth full run's figure.
+Each target is listed below with the tenth full run's figure, release
+1.3 with the three-word drain. The eleventh run's figures for the
+four-word drain are in its record.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -134,7 +152,7 @@ The release 1.3 aims against release 1.2 are listed below, from
 ## Closed and open
 
 Closed: the specification and interface documents, the reference model,
-the RTL (frozen), the self-checking testbench (ten runs, bit-exact against
+the RTL, the self-checking testbench (ten runs, bit-exact against
 the model), coverage and mutants at their bars, the seven-layer platform
 derivation, constraints for the func and shift modes with output
 transition limits, the flow from synthesis to GDS with 943 fixed spare
@@ -157,7 +175,20 @@ them, in a run that recorded its figures (`runs/metal_eco_drill.rst`).
 
 Open or thin:
 
-- Setup at func SS is +21.2 ps after routing, in the Wiener lane, 1.2 ps
+- The four-word drain of 2da2e94 is not signed off. In the eleventh full
+  run the product's clock tree balanced the always-on branch to the
+  drain's five output-stage gates, as the grade's first run had, and its
+  latest sink reached 388.7 ps at SS. A tree-only trial with the grade's
+  drain branch (CTS_DRAIN_BRANCH) put the latest register at 348.8 ps at
+  placement estimates, against 394.6 ps in the run, and was not routed.
+  The routed ECO then moved the clocks of 58 port registers and 126
+  leaves. The 13 hold misses at FF follow those moves on the always-on
+  register branch, whose new wires its hold repair did not see, and the
+  clock-pin slew miss is on m_axis registers that it moved
+  (`runs/eleventh_full_run.rst`, section 5).
+- The grade's run at f9d1f20 reached detailed routing with setup
+  -25.1 ps at SS after global routing, and was not signed off.
+- In release 1.3, setup at func SS is +21.2 ps after routing, in the Wiener lane, 1.2 ps
   above the 20 ps floor that the routed ECO keeps for a later metal-only
   change. The drill's change on the output stream ends at +9.4 ps, on its
   own new logic (`runs/tenth_full_run.rst`, section 7).
@@ -361,12 +392,10 @@ goes in `eco/` as a patch applied to a copy, as the drill's does, and the
 change gets a sign-off configuration of its own with a `[frozen]` table,
 like `signoff/stresa_mfnr_drill.toml`. The drill itself, tile parity on
 m_axis_tuser[11], is described in section 9.3 of the specification and
-recorded in `runs/metal_eco_drill.rst`. It is not a product change.
-
-Commits after 30c23e8 change only documents, records,
-`signoff/pending` and the priority of the CI bench (1cd70ab), which no
-flow stage or check reads. The lock check passed in the clone, which stands beside the
-project's own checkout.
+recorded in `runs/metal_eco_drill.rst`. It is not a product change, and
+it stays outside `make signoff` and CI. It last ran at 30c23e8, on release
+1.3's final database, and was not run on the layout of 2da2e94, to which
+its patch still applies.
 
 ## Tools
 

@@ -62,7 +62,7 @@ product is the level `stresa_mfnr`, and the 1.2 GHz grade for the ISP's
 faster sensor modes is the level `stresa_mfnr_1200`. Both share the RTL,
 outline, floorplan, grid, scan structure, constraints and flow scripts.
 The settings in which they differ (core period, synthesis target, SLVT
-budget, ECO floors, the drain's clock branch, a second ECO setup pass and
+budget, the placer's timing reweighting, ECO floors, the drain's clock branch, a second ECO setup pass and
 thread count) stand in `flow/grades/GRADE.mk`, and
 the grade's build folder is `build/stresa_mfnr_1200` (specification,
 section 10).

@@ -251,7 +251,7 @@ stages read as follows up to the point this record was written.
    placement                          +18.0 ps        -
    tree, after repair                 -38.3 ps      +8.2 ps
    global route, after repair         -25.1 ps      +2.5 ps
-   detailed route                     in its first optimization pass, 29,852 violations after the first
+   detailed route                     29,852, 2,071 and 63 violations after passes 1, 3 and 4
 
 The grade's run was stopped there, unfinished, and the grade is not
 signed off at f9d1f20. Its figures after the tree and the route are

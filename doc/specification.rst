@@ -1336,7 +1336,7 @@ make command line selects the grade for any target, and its build folder is
    Routed ECO setup floor                   ECO_SETUP_FLOOR          20 ps     20 ps
    Routed ECO threshold recovery floor      ECO_RECOVER_FLOOR        40 ps     60 ps
    Setup swaps again after the ECO repair   ECO_SETUP_AFTER_REPAIR   off       on
-   Drain clock branch from the port         CTS_DRAIN_BRANCH         off       on
+   Drain clock branch from the port         CTS_DRAIN_BRANCH         on        on
    Flow threads                             NUM_CORES                12        8
 
 The recovery floor is the worst setup slack at or above which the routed ECO

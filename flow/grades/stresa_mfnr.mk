@@ -29,7 +29,7 @@ export ECO_SETUP_AFTER_REPAIR = 0
 # ----------------------------------------------------------------------------
 
 # 1 gives the drain's output stage a clock branch of its own from the port.
-export CTS_DRAIN_BRANCH       = 0
+export CTS_DRAIN_BRANCH       = 1
 
 # ----------------------------------------------------------------------------
 # Threads

@@ -557,7 +557,21 @@ macro clock pin. The port net carries only the root gate (ICGx4) and the
 buffer of the always-on branch, both placed at the port, and each macro
 hangs on the datapath tree through its own gate. The tree is built on M5 to
 M7 with a non-default rule of double spacing, since M6 and M7 accept only
-the widths of their width tables. Every multiplier of the
+the widths of their width tables.
+
+The always-on tree is rooted among the sequencer's gates in the north-west,
+so without a branch of its own the clock of the drain's output stage would
+run north and back to the channel below the band, and the tree builder
+would balance the whole always-on branch to the drain's gates. The drain's
+clock sinks east of the core's centre line (the m_axis registers and the
+gates of the skid buffer) therefore get a branch buffer of their own next
+to the core_clk pin. The tree builder delays that branch to the block's
+latest sinks, and the tree stage then removes its delay buffers one at a
+time from the port until the drain's latest register arrives at most 15 ps
+after the mean of every core_clk register. The port registers then sit
+inside the sign-off's window of 5% of the period around that mean.
+
+Every multiplier of the
 Wiener lane and the DFTs is split so that no stage holds more than about
 600 ps of logic at SS in LVT cells. LVT is the default threshold voltage,
 used for flops and the clock tree. SLVT cells go only where a path needs
@@ -1347,7 +1361,7 @@ then diverged, its wire length growing from 438 to 822 mm before it reached
 its overflow target. With ECO_SETUP_AFTER_REPAIR on, the ECO's setup swaps
 to faster thresholds run a second time after its clock moves and its slew
 and hold repair, which come after the first swaps and can take a path back
-under the floor. The drain branch is described in section 10.3. The thread
+under the floor. The drain branch is described in section 4.3. The thread
 count is a grade setting because the stages after scan stitching depend on
 it, and each grade's databases are built at its own count only. The
 functional SDC (``constraints/stresa_mfnr_func.sdc``) is one file for both
@@ -1415,17 +1429,8 @@ registers are kept inside the sign-off's window of 5% of the period around
 it. In the grade's second full run the mean was 277.5 ps at SS and the
 latest port register arrived at 292.1 ps.
 
-In the product the drain hangs on the always-on branch, whose tree is
-rooted among the sequencer's gates in the north-west, so the clock of the
-drain's output stage runs north and back to the channel below the band.
-The grade gives the drain's clock sinks east of the core's centre line (the
-m_axis registers and the gates of the skid buffer) a branch buffer of their
-own next to the core_clk pin. The tree builder delays that branch to the
-block's latest sinks, and the tree stage then removes its delay buffers one
-at a time from the port until the drain's latest register arrives at most
-15 ps after the mean of every core_clk register. The port registers then sit
-inside the window of 5% of the period (41.65 ps) around that mean, which
-sign-off requires. The m_axis registers are left where the placer puts
+The drain's clock branch of section 4.3 keeps the port registers inside
+the grade's window of 41.65 ps. The m_axis registers are left where the placer puts
 them, at the east end of the drain about 95 um from their pins, since the
 path from m_axis_tready into the same registers needs the time that a move
 to the pins would add.

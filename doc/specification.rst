@@ -1353,8 +1353,11 @@ make command line selects the grade for any target, and its build folder is
    Drain clock branch from the port         CTS_DRAIN_BRANCH         on        on
    Flow threads                             NUM_CORES                12        8
 
-The recovery floor is the worst setup slack at or above which the routed ECO
-moves a logic cell one threshold slower (section 4.3). The grade's global
+The synthesis target reaches ABC as its delay target, which the flow's
+speed script does not use, so both grades synthesise to the same netlist
+and part at placement. The recovery floor is the worst setup slack at or
+above which the routed ECO moves a logic cell one threshold slower
+(section 4.3). The grade's global
 placement weights the timing-critical nets again at 64% and 30% overflow.
 With the placer's own points its second pass came at 19%, and the placement
 then diverged, its wire length growing from 438 to 822 mm before it reached

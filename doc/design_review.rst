@@ -432,9 +432,9 @@ given. The findings are listed below.
      - medium
      - The port budgets count from the mean clock arrival at the port
        registers, so only a register's lateness against that mean is
-       charged. In the grade the drain's output stage has a clock branch of
-       its own from the port (CTS_DRAIN_BRANCH), trimmed at the tree stage
-       to at most 15 ps after the register mean. Chain ends and the m_axis
+       charged. The drain's output stage has a clock branch of its own
+       from the port (CTS_DRAIN_BRANCH, in both grades), trimmed at the
+       tree stage to at most 15 ps after the register mean. Chain ends and the m_axis
        registers stay where they are placed.
      - Sign-off port-register skew of the grade's second full run (14.6 ps
        at SS, limit 41.65 ps), and the worst m_axis, s_axis_tready and
@@ -478,7 +478,7 @@ The status of the covering tests is listed below.
    grade port paths after tree and route         grade run 2: m_axis +119.3, s_axis_tready +413.8, scan_out +120.7 ps at SS
    grade views and model check                   grade run 2: pass at every group, mode, corner and context
    drain stall scenarios (unit test)             written; fail on the three-word buffer, pass on four words (CI)
-   four-word drain, product layout               eleventh run: sign-off fails hold at FF (-12.2 ps), clock tree figures fail
-   four-word drain, grade layout                 run 4 at f9d1f20 stopped in detailed routing, not signed off
+   four-word drain, product layout               twelfth run, drain clock branch: SIGNOFF PASS (29 checks) once the stale pending rows went, own checks pass
+   four-word drain, grade layout                 twelfth run: SIGNOFF FAIL on one slew pin at SS (0.3384 ns), setup +17.0 ps under the ECO floor
 
 A row stays open until every test named in it passes.

@@ -63,11 +63,13 @@ the rules that stock blocks keep clean.
    full run 11, clean checkout  sign-off (FAIL)   +2.5        0            -12.2 0         0    13,667 um2  eleventh_full_run.rst
    run 11 tree, drain branch    clock tree        +9.7        -            +8.2  -         -    -           eleventh_full_run.rst
    grade 1200, run 4            detailed route    -25.1       -            +2.5  -         -    -           eleventh_full_run.rst
+   full run 12, clean checkout  sign-off (PASS)   +20.1       0            +6.8  0         0    13,674 um2  twelfth_full_run.rst
+   grade 1200, run 5            sign-off (FAIL)   +17.0       0            +6.0  0         0    13,743 um2  twelfth_full_run.rst
 
 The platform derivation and the outline are recorded in
 platform_seven_layers.rst and synthesis_outline.rst. The placed layout
 picture is placed_layout.png, of the third full run, and the routed one
-routed_layout.png, of the tenth full run's final database, and the
+routed_layout.png, of the twelfth full run's final database, and the
 1.2 GHz grade's routed_layout_1200.png, of its second full run, all drawn
 by ``make layout-picture`` (``PICTURE_ODB`` and ``PICTURE_PNG`` select the
 database and the file), with cells coloured by
@@ -85,12 +87,15 @@ grade_1200_first_run.rst, and its second full run, with the drain's own
 clock branch, in grade_1200_second_run.rst. The eleventh full run, with the
 drain's fourth buffer word, and the grade's third and fourth runs are
 recorded in eleventh_full_run.rst, with the routed layout of the product
-in routed_layout_eleventh.png. The routed ECO that routes only its
+in routed_layout_eleventh.png. The twelfth full run, in which the
+product takes the drain's own clock branch, both levels from one clean
+checkout, is recorded in twelfth_full_run.rst. The routed ECO that routes only its
 changed nets is recorded in eco_routing.rst, the CI time in ci_time.rst,
 the metal-only ECO drill in metal_eco_drill.rst, and the table of the
 model check of the tenth run's views in model_check.txt, which ``make
 model-check`` writes, with the grade's (second run) in model_check_1200.txt. The full-load power tables of the eighth, ninth and
 tenth runs, which ``make power-breakdown`` writes, are
 power_breakdown_release_1_2.txt, power_breakdown_ninth_run.txt and
-power_breakdown_release_1_3.txt, and the grade's are
+power_breakdown_release_1_3.txt, with the twelfth run's in
+power_breakdown_release_1_3_1.txt, and the grade's are
 power_breakdown_grade_1200_run_1.txt and power_breakdown_grade_1200_run_2.txt.

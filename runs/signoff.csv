@@ -1,18 +1,18 @@
 name,figure,value
 stresa_mfnr,bench_tile_cycles,128
-stresa_mfnr,cell_area_um2,13602.3
+stresa_mfnr,cell_area_um2,13674
 stresa_mfnr,core_area_um2,49403.7
 stresa_mfnr,die_area_um2,50395.1
 stresa_mfnr,excepted_endpoints,318
 stresa_mfnr,exceptions,20
-stresa_mfnr,hold_slack_ns,0.00649
+stresa_mfnr,hold_slack_ns,0.006809
 stresa_mfnr,max_delays_ns,12.159
 stresa_mfnr,period_ns,0.909
-stresa_mfnr,power_mw,100.779
-stresa_mfnr,setup_slack_ns,0.02118
-stresa_mfnr,synth_cells,95542
-stresa_mfnr,timed_endpoints,54488
-stresa_mfnr,wire_length_um,613060
+stresa_mfnr,power_mw,101.389
+stresa_mfnr,setup_slack_ns,0.020127
+stresa_mfnr,synth_cells,96003
+stresa_mfnr,timed_endpoints,55054
+stresa_mfnr,wire_length_um,614395
 stresa_mfnr_1200,bench_tile_cycles,128
 stresa_mfnr_1200,cell_area_um2,13629.5
 stresa_mfnr_1200,core_area_um2,49403.7

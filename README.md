@@ -10,50 +10,45 @@ seven-layer ASAP7 stack (M1 to M7).
 
 ![Routed layout](runs/routed_layout.png)
 
-The picture is the routed database of the tenth full run, with cells
+The picture is the routed database of the twelfth full run, with cells
 coloured by unit, the SRAM macros in dark grey and the M6 and M7 straps in
 pale colours below the cells. `make layout-picture` draws it
 (`scripts/unit_boxes.py`, then `scripts/unit_picture.py`).
 
-**Status: release 1.3 at 30c23e8 is the signed-off release. Its drain
-defect is fixed in the RTL at 2da2e94, and that design is not yet signed
-off at either level.** The tenth full run (record `runs/tenth_full_run.rst`)
-was one `make signoff SIGNOFF_FLAGS=--record` in a clean clone of 30c23e8
-with an empty build folder, from synthesis to GDS, the sign-off and the
-own checks. It gave SIGNOFF PASS with 28 checks passed and none failed,
-and every own check passed with its failing case. In the same clone the
-hand-off views, the model check, the metal-only drill and `signoff run
---release` passed, as recorded in section 7 of that record. The target
-figures below come from the tenth run.
+**Status: the product (level `stresa_mfnr`) with the four-word drain of
+2da2e94 is signed off at 9fa7e53 as release 1.3.1. The 1.2 GHz grade is
+not signed off with it.** The twelfth full run (record
+`runs/twelfth_full_run.rst`) was one `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone of 9fa7e53 with an empty build
+folder, from synthesis to GDS at both levels, the sign-off and the own
+checks. The product's only failures in it were the eleventh run's pending
+rows, under which nothing failed any more. With those rows removed
+(93cfd3b, no design, constraint or flow file changed), `signoff run
+signoff/stresa_mfnr.toml` on the same build gave SIGNOFF PASS with 29
+checks passed and none failed, and every own check passed with its
+failing case. The product's hand-off views were built from that run and
+the model check was run on them. The target figures below come from the
+twelfth run. Release 1.3 (30c23e8) stays buildable from its commit.
 
-Release 1.3's drain holds three words in its skid buffer. When
+Release 1.3 holds three words in the drain's skid buffer. When
 m_axis_tready falls for one cycle inside a tile, the output then sends
 nothing for one cycle with ready high, so the stall costs two cycles. No
-bin is lost, doubled or reordered. Commit 2da2e94 gives the buffer a
-fourth word, and the sequencer and drain unit test checks one bin per
-cycle after stalls of every length and phase. The eleventh full run
-(`runs/eleventh_full_run.rst`), one `make signoff SIGNOFF_FLAGS=--record`
-in a clean clone of 2da2e94, missed five targets at the product: hold at
-FF (-12.2 ps on 13 endpoints), core_clk insertion (388.7 ps at SS), skew
-(141.4 ps SS, 114.3 TT, 100.8 FF), core_clk port-register skew (74.1 ps at
-SS) and clock-pin slew (118.2 ps at TT). Its setup at SS is +2.5 ps, under
-the 20 ps floor that the routed ECO aims at. Every other check of the
-sign-off and every other own check passed. The misses stand in
-`signoff/pending` with their causes. In the same run the grade's global
-placement diverged. Commit f9d1f20 gives the grade its own timing-driven
-reweighting points, and the grade's run from a clean clone of f9d1f20 was
-stopped in detailed routing, unfinished.
+bin is lost, doubled or reordered. Release 1.3.1 gives the buffer a
+fourth word (2da2e94), and the sequencer and drain unit test checks one
+bin per cycle after stalls of every length and phase. The eleventh full
+run (`runs/eleventh_full_run.rst`) showed that the product's tree then
+balanced the always-on branch to the drain's five output-stage gates. The
+product now gives the drain's output stage a clock branch of its own from
+the port, as the grade does (specification, section 4.3).
 
-**The 1.2 GHz grade (level `stresa_mfnr_1200`) passed its sign-off with
-the three-word drain, in a development checkout, and release 1.4 is not
-made.** Its second full run (`runs/grade_1200_second_run.rst`), from the
-tree stage with the scripts of ef82331 and the hand-off measurement of
-cf19fb0, gave SIGNOFF PASS with 29 checks passed, every own check passed
-with its failing case, and its hand-off views passed the model check
-(`runs/model_check_1200.txt`). The drain's output stage has a clock
-branch of its own from the port, which took the core_clk port-register
-skew from 86.4 to 14.6 ps at SS and the latest sink from 385.7 to
-318.0 ps, and setup at SS is +21.4 ps.
+The grade's run in the same `make signoff` gave SIGNOFF FAIL with 27
+checks passed and one failed. One pin, `u_sum_store/wire8971/A`, switches
+in 0.3384 ns at SS against the 0.32 ns limit, after the routed ECO's
+threshold recovery moved its net's two loads to RVT. Setup at SS is
++17.0 ps, under the 20 ps floor that the ECO aims at. Both stand in
+`signoff/pending`. The grade's second full run, with the three-word drain
+and in a development checkout, remains its last SIGNOFF PASS
+(`runs/grade_1200_second_run.rst`), and release 1.4 is not made.
 
 ## Speed grades
 
@@ -62,7 +57,7 @@ product is the level `stresa_mfnr`, and the 1.2 GHz grade for the ISP's
 faster sensor modes is the level `stresa_mfnr_1200`. Both share the RTL,
 outline, floorplan, grid, scan structure, constraints and flow scripts.
 The settings in which they differ (core period, synthesis target, SLVT
-budget, the placer's timing reweighting, ECO floors, the drain's clock branch, a second ECO setup pass and
+budget, the placer's timing reweighting, ECO floors, a second ECO setup pass and
 thread count) stand in `flow/grades/GRADE.mk`, and
 the grade's build folder is `build/stresa_mfnr_1200` (specification,
 section 10).
@@ -102,32 +97,31 @@ failing test, named in its commit.
 
 ## Targets
 
-Each target is listed below with the tenth full run's figure, release
-1.3 with the three-word drain. The eleventh run's figures for the
-four-word drain are in its record.
+Each target is listed below with the twelfth full run's figure, release
+1.3.1 with the four-word drain.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput (bench_tile_cycles) | at most 128 | 128.00 | tenth full run, `bench` |
-| Setup, func and shift, every corner, routed | no negative slack | +21.2 ps at SS (func) | tenth full run, `slack` |
-| Hold, func and shift, every corner, routed | no negative slack | +6.5 ps at FF (s_axis input), +8.1 ps at FF between registers, +11.3 ps at SS | tenth full run, `slack` |
-| Clock insertion delay, every corner | at most 350 ps | 272.2 to 344.2 ps SS, 203.7 to 261.7 ps TT, 165.6 to 218.4 ps FF | tenth full run, `make clock-tree-figures` |
-| Clock skew, every corner | at most 80 ps | 71.9 ps SS, 58.0 ps TT, 52.8 ps FF | tenth full run, `make clock-tree-figures` |
-| Port-register skew, func | at most 45 ps (core_clk), 62.5 ps (fab_clk) | 39.1 ps core_clk, 6.1 ps fab_clk, at SS | tenth full run, `clocks` |
-| Clock-pin slew at TT | at most 60 ps | 43.7 ps | tenth full run, `clocks` |
-| Slew at SS | at most 0.32 ns | worst 0.297 ns, none over | tenth full run, `electrical` |
-| Output transition (SDC, every corner) | 80 ps streams and tile_ready, 200 ps scan_out | 34.1 ps stream, 25.6 ps tile_ready, 37.1 ps scan_out, at SS | tenth full run, `electrical`, `make model-check` |
-| SLVT share of logic instances | at most 25% | 3.24% | tenth full run, `make slvt-share` |
-| Full-load cell power at TT | none of its own; release 1.3 aims 1.5 mW below release 1.2's 52.386 mW | 50.360 mW of cells; 100.78 mW with the macros over the whole workload | tenth full run, `make power-breakdown`, `power` |
-| Standard-cell area | none of its own; release 1.3 aims below release 1.2's 13,945.5 um2 | 13,602.3 um2 | tenth full run, `placement` |
-| Idle cell power against full load | at most 15% | 4.3% (2.162 of 50.359 mW) | tenth full run, `make idle-power` |
-| Grid share of M6 and M7 tracks | at most 35% each | 29.7% (M6), 33.8% (M7) | tenth full run, `make grid-share` |
-| Static IR drop per rail | at most 3% | 2.31% VDD, 2.44% VSS (17.1 mV) | tenth full run, `ir` |
-| No M8, M9, V7 or V8 shapes in the GDS | none | none | tenth full run, `make gds-layers` |
-| Utilisation | 52% at the floorplan | 51.6% routed, taps included | tenth full run, `placement` |
-| Die area (frozen outline) | 50,390 to 50,400 um2 | 50,395.1 um2 | tenth full run, `goals` |
-| Standard cells | about 100,000 planned (specification, section 3.7), 150,000 allowed | 95,542 after synthesis, 96,893 placed with the spares | tenth full run, `size` and `placement` |
-| Spare cells (specification, section 9.1) | about 1% of logic, every placed cell within 30 um of a group | 943 in 41 groups, 0.97% of 96,893 logic instances, farthest cell 24.9 um | tenth full run, `make spare-grid` |
+| Throughput (bench_tile_cycles) | at most 128 | 128.00 | twelfth full run, `bench` |
+| Setup, func and shift, every corner, routed | no negative slack | +20.1 ps at SS (func, row DFT partial products) | twelfth full run, `slack` |
+| Hold, func and shift, every corner, routed | no negative slack | +6.8 ps at FF (s_axis input), +22.3 ps at SS | twelfth full run, `slack` |
+| Clock insertion delay, every corner | at most 350 ps | 258.5 to 320.4 ps SS, 196.4 to 246.4 ps TT, 163.7 to 207.4 ps FF | twelfth full run, `make clock-tree-figures` |
+| Clock skew, every corner | at most 80 ps | 61.9 ps SS, 50.0 ps TT, 43.7 ps FF | twelfth full run, `make clock-tree-figures` |
+| Port-register skew, func | at most 45 ps (core_clk), 62.5 ps (fab_clk) | 21.3 ps core_clk, 4.4 ps fab_clk, at SS | twelfth full run, `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 47.0 ps | twelfth full run, `clocks` |
+| Slew at SS | at most 0.32 ns | worst 0.287 ns, none over | twelfth full run, `electrical` |
+| Output transition (SDC, every corner) | 80 ps streams and tile_ready, 200 ps scan_out | 21.7 ps m_axis_tvalid at TT, none over at any corner | twelfth full run, `electrical` |
+| SLVT share of logic instances | at most 25% | 2.97% | twelfth full run, `make slvt-share` |
+| Full-load cell power at TT | none of its own | 50.959 mW of cells; 101.39 mW with the macros over the whole workload | twelfth full run, `make power-breakdown`, `power` |
+| Standard-cell area | none of its own | 13,674 um2 | twelfth full run, `placement` |
+| Idle cell power against full load | at most 15% | 4.2% (2.124 of 50.958 mW) | twelfth full run, `make idle-power` |
+| Grid share of M6 and M7 tracks | at most 35% each | 29.7% (M6), 33.8% (M7) | twelfth full run, `make grid-share` |
+| Static IR drop per rail | at most 3% | 2.33% VDD, 2.49% VSS (17.4 mV) | twelfth full run, `ir` |
+| No M8, M9, V7 or V8 shapes in the GDS | none | none | twelfth full run, `make gds-layers` |
+| Utilisation | 52% at the floorplan | 51.7% routed, taps included | twelfth full run, `placement` |
+| Die area (frozen outline) | 50,390 to 50,400 um2 | 50,395.1 um2 | twelfth full run, `goals` |
+| Standard cells | about 100,000 planned (specification, section 3.7), 150,000 allowed | 96,003 after synthesis, 97,153 placed with the spares | twelfth full run, `size` and `placement` |
+| Spare cells (specification, section 9.1) | about 1% of logic, every placed cell within 30 um of a group | 943 in 41 groups, 0.97% of 97,153 logic instances, farthest cell 24.9 um | twelfth full run, `make spare-grid` |
 
 The release 1.3 aims against release 1.2 are listed below, from
 `make power-breakdown` (`runs/power_breakdown_release_1_2.txt` and
@@ -159,12 +153,13 @@ transition limits, the flow from synthesis to GDS with 943 fixed spare
 cells and a routed ECO that routes only its changed nets, the metal-only
 ECO stage with its drill, the sign-off, the timing models, the scan chains
 stitched along the clock tree, the routed ECO's threshold recovery and
-the full-load power breakdown. In the tenth full run the sign-off passed
+the full-load power breakdown. In the twelfth full run the product's sign-off passed
 size, structure, design, bench, coverage, crossings, equivalence, the RTL
 comparison, gate-level simulation, placement, macros, grid, power, IR drop,
 routing, DRC, LVS, parasitics, corners, slack, electrical, clocks,
-constraints, exceptions, SDC, mutants and goals, and recorded
-`runs/signoff.csv`. The own checks passed the four-state reset simulation,
+constraints, exceptions, SDC, mutants, goals and the record, after the
+eleventh run's pending rows were removed, and `runs/signoff.csv` holds
+the product's figures of that run. The own checks passed the four-state reset simulation,
 the scan shift simulation through all 16 chains, the SLVT share, idle
 power, the power breakdown, the grid share, the clock tree figures at every corner, the M8 and
 M9 check, the ECO wire comparison and the spare-cell rule, each with its
@@ -175,31 +170,26 @@ them, in a run that recorded its figures (`runs/metal_eco_drill.rst`).
 
 Open or thin:
 
-- The four-word drain of 2da2e94 is not signed off. In the eleventh full
-  run the product's clock tree balanced the always-on branch to the
-  drain's five output-stage gates, as the grade's first run had, and its
-  latest sink reached 388.7 ps at SS. A tree-only trial with the grade's
-  drain branch (CTS_DRAIN_BRANCH) put the latest register at 348.8 ps at
-  placement estimates, against 394.6 ps in the run, and was not routed.
-  The routed ECO then moved the clocks of 58 port registers and 126
-  leaves. The 13 hold misses at FF follow those moves on the always-on
-  register branch, whose new wires its hold repair did not see, and the
-  clock-pin slew miss is on m_axis registers that it moved
-  (`runs/eleventh_full_run.rst`, section 5).
-- The grade's run at f9d1f20 reached detailed routing with setup
-  -25.1 ps at SS after global routing, and was not signed off.
-- In release 1.3, setup at func SS is +21.2 ps after routing, in the Wiener lane, 1.2 ps
-  above the 20 ps floor that the routed ECO keeps for a later metal-only
-  change. The drill's change on the output stream ends at +9.4 ps, on its
-  own new logic (`runs/tenth_full_run.rst`, section 7).
+- The grade is not signed off with the four-word drain. In the twelfth
+  full run one pin is over the slew limit at SS (0.3384 ns against
+  0.32 ns), because the routed ECO's threshold recovery checks only the
+  output slew of the cell that it swaps, not the net that drives it, and
+  setup at SS is +17.0 ps, under the ECO's 20 ps floor
+  (`runs/twelfth_full_run.rst`, section 5). A fix in the shared ECO
+  script reruns the routed ECO of both levels.
+- In release 1.3.1, setup at func SS is +20.1 ps after routing, in the
+  row DFT, 0.1 ps above the 20 ps floor that the routed ECO keeps for a
+  later metal-only change. The drill's change on the output stream was
+  last run on release 1.3 and ended at +9.4 ps, on its own new logic
+  (`runs/tenth_full_run.rst`, section 7).
 - The routed ECO's threshold recovery reads the slack again before each of
   its 22,573 candidates and takes about 12 of the stage's 21 minutes. It
   works in database order, so where two cells of one path compete for the
   same slack the first one takes it.
-- Hold is met with +6.5 ps at FF on the s_axis_tdata inputs, whose minimum
-  input delay is 0 ps, and +8.1 ps between registers. The latest SS clock
-  sink is 5.8 ps inside the insertion limit, and the core_clk
-  port-register skew 6.4 ps inside its 45.45 ps.
+- Hold is met with +6.8 ps at FF on the s_axis_tdata inputs, whose minimum
+  input delay is 0 ps. The latest SS clock sink is 29.6 ps inside the
+  insertion limit, and the core_clk port-register skew 24.1 ps inside its
+  45.45 ps.
 - A chain whose leaves lie under the macro band ends up to about 190 um
   from its scan_out pin on the south edge, and 13 chains take a repeater
   beside their scan_out buffer (specification, section 4.5). Chain 3 ends
@@ -237,8 +227,8 @@ Open or thin:
 - The ECO's clock changes are local rules for this tree. Port registers
   more than 30 ps after their clock's mean move up one buffer only where
   that buffer's driver stands within 10 um, and the latest gated groups
-  lose one buffer level. In the tenth run 2 port registers moved and 16
-  leaves moved onto their gates, removing 7 buffers.
+  lose one buffer level. In the twelfth run neither rule found a register
+  to move at either level.
 - The metal-only drill's spare register is off the scan chains, and the
   metal-only stage times the func mode at SS and FF only
   (`runs/metal_eco_drill.rst`).
@@ -376,6 +366,21 @@ changed against release 1.2:
   (`flow/wire_hold.tcl`), and the final and metal-only stages write their
   views through one.
 
+Release 1.3.1 is the design at commit 9fa7e53, built by the twelfth full
+run (`runs/twelfth_full_run.rst`), one clean-checkout `make signoff
+SIGNOFF_FLAGS=--record` at that commit. The product's verdict there failed
+only on the eleventh run's pending rows, and a second `signoff run
+signoff/stresa_mfnr.toml` on the same build after 93cfd3b gave SIGNOFF
+PASS with 29 checks passed. In the same clone `make -j3 handoff` built the
+product's views and `make model-check` ran on them. No `signoff run
+--release` was made. What changed against release 1.3:
+
+- The drain's skid buffer holds four words, so a stall of m_axis_tready
+  costs no cycle beyond the stall (2da2e94).
+- The product's drain output stage takes a clock branch of its own from
+  the port (`CTS_DRAIN_BRANCH = 1`), as the grade's does, which put the
+  latest SS sink at 320.4 ps and the skew at 61.9 ps.
+
 ### Metal-only ECO
 
 A change after tape-out is written as a change script in the form of
@@ -394,8 +399,8 @@ like `signoff/stresa_mfnr_drill.toml`. The drill itself, tile parity on
 m_axis_tuser[11], is described in section 9.3 of the specification and
 recorded in `runs/metal_eco_drill.rst`. It is not a product change, and
 it stays outside `make signoff` and CI. It last ran at 30c23e8, on release
-1.3's final database, and was not run on the layout of 2da2e94, to which
-its patch still applies.
+1.3's final database, and was not run on release 1.3.1's layout, to
+which its patch still applies.
 
 ## Tools
 

@@ -224,7 +224,9 @@ missing netlist log.
   20 ps floor. Both stand in signoff/pending.
 - The product's PASS comes from a second ``signoff run`` on the run's
   build folder after 93cfd3b, not from the ``make signoff`` itself, and
-  without ``--record``. No ``signoff run --release`` was made.
+  without ``--record``. ``signoff run signoff/stresa_mfnr.toml --release``
+  was started after the model check and had passed 26 checks, none
+  failed, when this record was written. Its verdict is not recorded.
 - The product's hand-off views were built in the clone (``make -j3
   handoff``), and the model check passed (section 7). The grade's
   hand-off views were not built.

@@ -27,7 +27,7 @@ rows, under which nothing failed any more. With those rows removed
 signoff/stresa_mfnr.toml` on the same build gave SIGNOFF PASS with 29
 checks passed and none failed, and every own check passed with its
 failing case. The product's hand-off views were built from that run and
-the model check was run on them. The target figures below come from the
+passed the model check (451 figures). The target figures below come from the
 twelfth run. Release 1.3 (30c23e8) stays buildable from its commit.
 
 Release 1.3 holds three words in the drain's skid buffer. When
@@ -372,8 +372,10 @@ SIGNOFF_FLAGS=--record` at that commit. The product's verdict there failed
 only on the eleventh run's pending rows, and a second `signoff run
 signoff/stresa_mfnr.toml` on the same build after 93cfd3b gave SIGNOFF
 PASS with 29 checks passed. In the same clone `make -j3 handoff` built the
-product's views and `make model-check` ran on them. No `signoff run
---release` was made. What changed against release 1.3:
+product's views and `make model-check` passed all 451 figures. A
+`signoff run signoff/stresa_mfnr.toml --release` was started there after
+the model check and had passed 26 checks, none failed, when this README
+was written, so the release bars are not yet shown complete. What changed against release 1.3:
 
 - The drain's skid buffer holds four words, so a stall of m_axis_tready
   costs no cycle beyond the stall (2da2e94).

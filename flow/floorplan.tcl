@@ -127,9 +127,10 @@ place_macro -macro_name [[lindex $banks 1] getName] \
 # Pins
 # ----------------------------------------------------------------------------
 
-# core_clk stands at the centre of the south edge, on an M5 track.
+# core_clk stands at the centre of the south edge, on an M5 track and at its
+# width. The kit allows no M5 shape an even multiple of 24 nm wide.
 set centre [expr {0.012 + round(($core_right + $margin) / 2 / 0.048) * 0.048}]
-place_pin -pin_name core_clk -layer M5 -location [list $centre 0] -pin_size {0.048 0.2} -force_to_die_boundary
+place_pin -pin_name core_clk -layer M5 -location [list $centre 0] -pin_size {0.024 0.2} -force_to_die_boundary
 
 set band_floor [expr {$band_bottom - 2.0}]
 

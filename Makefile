@@ -357,7 +357,8 @@ own-checks: slvt-share slvt-share-fault grid-share grid-share-fault \
             reset-four-state reset-four-state-fault scan-shift scan-shift-fault \
             clock-tree-figures clock-tree-figures-fault gds-layers gds-layers-fault \
             idle-power idle-power-fault power-breakdown power-breakdown-fault \
-            eco-wires eco-wires-fault spare-grid spare-grid-fault
+            eco-wires eco-wires-fault spare-grid spare-grid-fault \
+            short-edge-gaps short-edge-gaps-fault
 
 OPENROAD_PYTHON = openroad -python -no_splash -exit
 
@@ -535,6 +536,29 @@ gds-layers-fault: $(LAYERS_GDS)
 	    cat $(GRADE_BUILD)/gds_layers/upper_metal.log; test $$status -eq 1
 	grep -q '^FAIL M8 ' $(GRADE_BUILD)/gds_layers/upper_metal.log
 	! grep -v '^FAIL M8 ' $(GRADE_BUILD)/gds_layers/upper_metal.log | grep -q '^FAIL'
+
+# --------------------------------------------------------------------------
+# Tip spacing on M2 and M3
+# --------------------------------------------------------------------------
+
+.PHONY: short-edge-gaps short-edge-gaps-fault
+
+SHORT_EDGE_DIR = $(GRADE_BUILD)/short_edge_gaps
+
+short-edge-gaps: $(LAYERS_GDS)
+	mkdir -p $(SHORT_EDGE_DIR)
+	$(KLAYOUT_PYTHON) scripts/short_edge_gaps.py $< --markers $(SHORT_EDGE_DIR)/markers.tsv
+
+# Nine pairs 8 um below the die. The five under their limit must fail, one
+# for each of M2 S.2 to S.5 and M3 S.2, and the four at their limit must not.
+short-edge-gaps-fault: $(LAYERS_GDS)
+	mkdir -p $(SHORT_EDGE_DIR)
+	$(KLAYOUT_PYTHON) tests/faults/short_edge_gds.py $< $(SHORT_EDGE_DIR)/fault.gds
+	status=0; $(KLAYOUT_PYTHON) scripts/short_edge_gaps.py $(SHORT_EDGE_DIR)/fault.gds \
+	    --markers $(SHORT_EDGE_DIR)/fault.tsv > $(SHORT_EDGE_DIR)/fault.log || status=$$?; \
+	    cat $(SHORT_EDGE_DIR)/fault.log; test $$status -eq 1
+	test "$$(awk -F'\t' 'NR > 1 && $$7 < 0 {print $$1}' $(SHORT_EDGE_DIR)/fault.tsv | sort | tr '\n' ' ')" \
+	    = "M2.S.2 M2.S.3 M2.S.4 M2.S.5 M3.S.2 "
 
 # --------------------------------------------------------------------------
 # Layout picture

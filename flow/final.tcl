@@ -8,6 +8,14 @@ source $::env(FLOW_SCRIPTS)/tree_common.tcl
 
 read_tree_stage $::env(STAGE_INPUT)
 
+# The routing blockages over the grid's M3 via pads served the router only.
+set block [ord::get_db_block]
+set blockages [$block getObstructions]
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
+puts "Removed [llength $blockages] routing blockages"
+
 # Filler cells only: decap cells placed after routing can break spacing to
 # the wires above them.
 set fillers [lsearch -all -inline -glob $::env(FILL_CELLS) FILLER*]

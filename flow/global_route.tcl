@@ -11,6 +11,48 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_thread_count $::env(NUM_CORES)
 
 # ----------------------------------------------------------------------------
+# Margins around the grid's M3 via pads
+# ----------------------------------------------------------------------------
+
+# The technology LEF lets the router end a wire 18 nm from a side or run it
+# 18 nm from a pad's short end, while the kit's rules ask 25 nm between an
+# edge of 36 nm or less and a longer one (M3.S.2). The grid's via stacks
+# leave 34 nm tall M3 pads across the vertical tracks, so each pad is
+# covered by a routing blockage 7 nm larger on every side, and the router's
+# 18 nm to the blockage keeps 25 nm to the pad. final.tcl removes them.
+set block      [ord::get_db_block]
+set pad_layer  [[ord::get_db_tech] findLayer M3]
+set pad_margin [expr {round(0.007 * [$block getDbUnitsPerMicron])}]
+set pad_count  0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} {
+        continue
+      }
+      set via [$shape getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$shape getTechVia]
+      }
+      lassign [$shape getViaXY] via_x via_y
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] ne $pad_layer} {
+          continue
+        }
+        odb::dbObstruction_create $block $pad_layer \
+          [expr {$via_x + [$box xMin] - $pad_margin}] [expr {$via_y + [$box yMin] - $pad_margin}] \
+          [expr {$via_x + [$box xMax] + $pad_margin}] [expr {$via_y + [$box yMax] + $pad_margin}]
+        incr pad_count
+      }
+    }
+  }
+}
+puts "Routing blockages over $pad_count M3 via pads of the grid"
+
+# ----------------------------------------------------------------------------
 # First route
 # ----------------------------------------------------------------------------
 

@@ -88,13 +88,19 @@ def shape_counts(layout):
     return found
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Count shapes on the upper metals of a GDS.")
+# ----------------------------------------------------------------------------
+# Command line and GDS
+# ----------------------------------------------------------------------------
+
+def gds_arguments(description):
+    parser = argparse.ArgumentParser(description=description)
     parser.add_argument("gds", nargs="?", default="build/flow/final.gds")
     parser.add_argument("--layer-properties", help="KLayout .lyp with the kit's layer names "
                         "(default: $FLOW_HOME/platforms/asap7/KLayout/asap7.lyp)")
-    arguments = parser.parse_args()
+    return parser
 
+
+def read_gds(arguments, fail=fail):
     properties = arguments.layer_properties
     if properties is None:
         if not os.environ.get("FLOW_HOME"):
@@ -109,6 +115,12 @@ def main():
         layout.read(arguments.gds)
     except RuntimeError as error:
         fail(f"cannot read {arguments.gds}: {error}")
+    return properties, numbers, layout
+
+
+def main():
+    arguments = gds_arguments("Count shapes on the upper metals of a GDS.").parse_args()
+    properties, numbers, layout = read_gds(arguments)
     tops = [cell.name for cell in layout.top_cells()]
     if not tops:
         fail(f"{arguments.gds} holds no cell")

@@ -3,12 +3,10 @@
 # M2 and M3 spacing by edge length over the whole die
 # ============================================================================
 
-import argparse
-import os
 import sys
 import traceback
 
-from gds_layers import layer_numbers
+from gds_layers import gds_arguments, read_gds
 
 
 def fail(message):
@@ -97,27 +95,10 @@ def measure(layout, top, layer, number):
 # ----------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="Measure M2 and M3 gaps by edge length.")
-    parser.add_argument("gds", nargs="?", default="build/flow/final.gds")
-    parser.add_argument("--layer-properties", help="KLayout .lyp with the kit's layer names "
-                        "(default: $FLOW_HOME/platforms/asap7/KLayout/asap7.lyp)")
+    parser = gds_arguments("Measure M2 and M3 gaps by edge length.")
     parser.add_argument("--markers", help="write every marker to this file")
     arguments = parser.parse_args()
-
-    properties = arguments.layer_properties
-    if properties is None:
-        if not os.environ.get("FLOW_HOME"):
-            fail("FLOW_HOME is not set and no --layer-properties given")
-        properties = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/KLayout/asap7.lyp")
-    numbers = layer_numbers(properties)
-
-    if not os.path.isfile(arguments.gds):
-        fail(f"no file {arguments.gds}")
-    layout = kdb.Layout()
-    try:
-        layout.read(arguments.gds)
-    except RuntimeError as error:
-        fail(f"cannot read {arguments.gds}: {error}")
+    _, numbers, layout = read_gds(arguments, fail)
     tops = layout.top_cells()
     if len(tops) != 1:
         fail(f"{arguments.gds} has {len(tops)} top cells, not one")

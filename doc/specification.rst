@@ -833,6 +833,11 @@ The pin sides are listed below.
    core_rst_n, scan_en, test_mode,        south
    scan_in, scan_out
 
+Signal pins are drawn at the width of their layer's track, 24 nm on M4 and
+M5. The kit allows no M4 or M5 shape of an even multiple of 24 nm in width
+(rules M4.W.3 and M5.W.3), so core_clk, which is placed apart from the other
+pins, has the same width.
+
 6.4 Power grid
 --------------
 
@@ -859,6 +864,13 @@ carry no internal power, so each macro counts with exactly those figures. A
 mesh estimate with 0.544 um straps at the 35% share and feeds on four sides
 gives about 2.5%, so the strap width and M5 density are set from a first IR
 run.
+
+The M2-M5 via stacks under the M5 straps leave M3 pads 132 nm by 34 nm
+across the vertical M3 tracks. The technology LEF lets the router place a
+wire 18 nm from them, while the kit's rules ask 25 nm from an edge of 36 nm
+or less to a longer one (M3.S.2). The global route stage therefore covers
+each of these pads with a routing blockage 7 nm larger on every side, and
+the final stage removes the blockages before the views are written.
 
 6.5 Layer stack
 ---------------
@@ -1085,6 +1097,8 @@ script exists yet.
                                             full-load total within 0.1%
    grid track share                         M6 and M7 straps at most 35% each        scripts/grid_share.py
    upper layers                             no shape on M8, M9, V7 or V8 in the GDS  scripts/gds_layers.py
+   tip spacing                              M2 and M3 facing edges at the spacing    scripts/short_edge_gaps.py
+                                            that their lengths set, whole die
    ECO wires                                every unchanged net keeps its wire       scripts/eco_wires.py
    spare cells                              the rule of section 9.1                  scripts/spare_grid.py
    floorplan and scan, in CI                utilisation, keep-outs, pin sides, macro scripts/check_floorplan.py
@@ -1095,7 +1109,26 @@ the same name with ``-fault`` appended: for example ``slvt-share-fault`` (a
 third of the logic swapped to SLVT), ``grid-share-fault`` (every M7 strap
 doubled), ``spare-grid-fault`` (one spare group moved 40 um),
 ``power-breakdown-fault`` (a missing VCD and a cut instance table) and
-``floorplan-check-fault`` (s_axis_tready moved to the east edge).
+``floorplan-check-fault`` (s_axis_tready moved to the east edge) and
+``short-edge-gaps-fault`` (nine M2 and M3 pairs below the die, five of them
+under their limit).
+
+The kit's design rules set the M1 to M3 spacing of two facing edges by
+their lengths, as listed below. The flow's KLayout deck, which the sign-off
+command runs, writes S.2 under a blank rule name, selects for it only pairs
+with no edge of 36 nm or more, and has no S.5, so the sign-off never
+measures these gaps. ``scripts/short_edge_gaps.py`` measures them on M2 and
+M3 over the whole GDS. M1 is left out because the kit's cells and their
+abutment break its tip rules already.
+
+.. code-block:: text
+
+   Rule   Facing edges                                   Spacing (nm)
+   S.1    both over 36 nm                                18
+   S.2    one of 36 nm or less, the other over 36 nm     25
+   S.3    both from 24 nm to 36 nm                       27
+   S.4    both under 24 nm                               31
+   S.5    one under 24 nm, the other from 24 to 36 nm    31
 
 9 Spare cells and metal-only changes
 ====================================

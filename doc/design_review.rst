@@ -482,5 +482,7 @@ The status of the covering tests is listed below.
    drain stall scenarios (unit test)             written; fail on the three-word buffer, pass on four words (CI)
    four-word drain, product layout               twelfth run, drain clock branch: SIGNOFF PASS (29 checks) once the stale pending rows went, own checks pass
    four-word drain, grade layout                 twelfth run: SIGNOFF FAIL on one slew pin at SS (0.3384 ns), setup +17.0 ps under the ECO floor
+   core_clk pin at the M5 track width            fourteenth run: signoff drc with seed 3, whose windows hold the pin, passes at both levels
+   kit tip spacing on M2 and M3, whole die       fourteenth run: short-edge-gaps 0 markers at both levels; its failing case fails on five pairs
 
 A row stays open until every test named in it passes.

@@ -1470,8 +1470,8 @@ window, at most about 280 ps at SS, which leaves 446 - 280 - 14 = 152 ps.
 Because the budgets count from the mean clock arrival at the registers, a
 port register is charged only its lateness against that mean, and the port
 registers are kept inside the sign-off's window of 5% of the period around
-it. In the thirteenth full run the grade's mean was 277.8 ps at SS and
-its latest port register arrived at 290.0 ps.
+it. In the fourteenth full run the grade's mean was 279.3 ps at SS and
+its latest port register arrived at 298.1 ps.
 
 The drain's clock branch of section 4.3 keeps the port registers inside
 the grade's window of 41.65 ps. The m_axis registers are left where the placer puts

@@ -67,12 +67,14 @@ the rules that stock blocks keep clean.
    grade 1200, run 5            sign-off (FAIL)   +17.0       0            +6.0  0         0    13,743 um2  twelfth_full_run.rst
    full run 13, ECO onward      sign-off (PASS)   +20.1       0            +6.8  0         0    13,674 um2  thirteenth_full_run.rst
    grade 1200, run 6            sign-off (PASS)   +17.0       0            +6.2  0         0    13,743 um2  thirteenth_full_run.rst
+   full run 14, clean checkout  sign-off (PASS)   +20.0       0            +8.3  0         0    13,675 um2  fourteenth_full_run.rst
+   grade 1200, run 7            sign-off (PASS)   +21.5       0            +4.2  0         0    13,746 um2  fourteenth_full_run.rst
 
 The platform derivation and the outline are recorded in
 platform_seven_layers.rst and synthesis_outline.rst. The placed layout
 picture is placed_layout.png, of the third full run, and the routed one
-routed_layout.png, of the twelfth full run's final database, and the
-1.2 GHz grade's routed_layout_1200.png, of the thirteenth full run, all drawn
+routed_layout.png, and the 1.2 GHz grade's routed_layout_1200.png, both
+of the fourteenth full run's final databases, all drawn
 by ``make layout-picture`` (``PICTURE_ODB`` and ``PICTURE_PNG`` select the
 database and the file), with cells coloured by
 unit and the macros in dark grey. Clock tree experiments after full run 1
@@ -93,7 +95,9 @@ in routed_layout_eleventh.png. The twelfth full run, in which the
 product takes the drain's own clock branch, both levels from one clean
 checkout, is recorded in twelfth_full_run.rst, and the thirteenth, in
 which the routed ECO sizes the drivers of routed nets over the slew bound
-and both levels sign off, in thirteenth_full_run.rst. The routed ECO that routes only its
+and both levels sign off, in thirteenth_full_run.rst, and the fourteenth,
+with the core_clk pin at the M5 track width and the routing blockages
+over the grid's M3 via pads, in fourteenth_full_run.rst. The routed ECO that routes only its
 changed nets is recorded in eco_routing.rst, the CI time in ci_time.rst,
 the metal-only ECO drill in metal_eco_drill.rst, and the table of the
 model check of the tenth run's views in model_check.txt, which ``make
@@ -103,4 +107,6 @@ power_breakdown_release_1_2.txt, power_breakdown_ninth_run.txt and
 power_breakdown_release_1_3.txt, with the twelfth run's in
 power_breakdown_release_1_3_1.txt, and the grade's are
 power_breakdown_grade_1200_run_1.txt, power_breakdown_grade_1200_run_2.txt
-and, from the thirteenth run, power_breakdown_grade_1200_run_6.txt.
+and, from the thirteenth run, power_breakdown_grade_1200_run_6.txt. The
+fourteenth run's are power_breakdown_fourteenth_run.txt and
+power_breakdown_grade_1200_run_7.txt.

@@ -10,28 +10,33 @@ seven-layer ASAP7 stack (M1 to M7).
 
 ![Routed layout](runs/routed_layout.png)
 
-The picture is the product's routed database of the twelfth full run,
-which the thirteenth run rebuilt byte for byte, with cells coloured by
-unit, the SRAM macros in dark grey and the M6 and M7 straps in pale
-colours below the cells. `make layout-picture` draws it
+The picture is the product's routed database of the fourteenth full run,
+with cells coloured by unit, the SRAM macros in dark grey and the M6 and
+M7 straps in pale colours below the cells. `make layout-picture` draws it
 (`scripts/unit_boxes.py`, then `scripts/unit_picture.py`).
 
 **Status: both levels, the product (`stresa_mfnr`) and the 1.2 GHz grade
-(`stresa_mfnr_1200`), are signed off with the four-word drain of 2da2e94
-at c15e861.** The thirteenth full run (record
-`runs/thirteenth_full_run.rst`) was one `make signoff
-SIGNOFF_FLAGS=--record` in a clean clone of c15e861, which gave SIGNOFF
-PASS at both levels (28 checks passed at each) and passed every own check
-with its failing case. Its build folder was the twelfth run's, built from
-an empty folder in a clean clone of 9fa7e53 (`runs/twelfth_full_run.rst`).
-The flow follows the content of each stage's inputs, and only the routed
-ECO's script had changed, so the run rebuilt the routed ECO, the final
-stage and the GDS at both levels, then signed off. The product's ECO and
-final databases came out byte-identical to release 1.3.1's. In the same
-clone `make -j3 handoff` and `make model-check` passed at both levels (451
-figures each, with their failing cases), and `signoff run --release` gave
-SIGNOFF PASS with 29 checks at each level. The target figures below come from the thirteenth run. Release 1.3.1
-(9fa7e53) and release 1.3 (30c23e8) stay buildable from their commits.
+(`stresa_mfnr_1200`), are signed off at e59bd3a.** The fourteenth full
+run (record `runs/fourteenth_full_run.rst`) was one `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder,
+started at 563f28b and started again at e59bd3a, which reused synthesis
+to the clock tree and rebuilt both levels from the global route. It gave
+SIGNOFF PASS at both levels (28 checks passed at each) and passed every
+own check with its failing case. The target figures below come from that
+run.
+
+The final GDS of every release up to 1.3.1 draws the core_clk pin 48 nm
+wide on M5, which breaks the kit's rule M5.W.3 (no M5 width of an even
+multiple of 24 nm) at (141.612, 0.200) um. The sign-off's drc check reads
+a sample of 10 um windows. The pin is now 24 nm wide (563f28b), and `signoff run --only drc --seed 3`, whose
+windows hold the pin, passes at both levels. The sign-off's KLayout deck
+also leaves the kit's M1 to M3 tip spacing rules S.2 and S.5 unmeasured
+and selects the wrong pairs for S.2 (specification, section 8.4). This is
+a fault of the sign-off's deck, listed as `short-edge-gaps` in
+`signoff/pending` with the reason starting 'tool:'. `make
+short-edge-gaps` measures M2 and M3 over the whole die in its place and
+found no marker at either level. The global route keeps wires 25 nm from
+the grid's M3 via pads (e59bd3a, specification, section 6.4).
 
 Release 1.3 holds three words in the drain's skid buffer. When
 m_axis_tready falls for one cycle inside a tile, the output then sends
@@ -49,11 +54,9 @@ In the twelfth full run the grade missed the slew limit on one pin
 had left alone although it read 346 ps on the routed extraction. The ECO
 now sizes up the driver of every net that the repair leaves unchanged
 while a load reads over 288 ps on the extraction (378be7e, specification,
-section 4.3). In the thirteenth run it sized that one driver at the grade
+section 4.3). In the fourteenth run it sized three drivers at the grade
 and found nothing to size at the product. The grade's setup at SS is
-+17.0 ps, under the 20 ps floor that the ECO aims at. The floor is the
-flow's aim, not a target, and stays in `signoff/pending` as the project's
-own row.
++21.5 ps, above the 20 ps floor that the ECO aims at.
 
 ## Speed grades
 
@@ -73,24 +76,23 @@ section 10).
 | `make signoff-level GRADE=stresa_mfnr_1200` | builds and signs off one level |
 | `make flow-final GRADE=stresa_mfnr_1200` | any flow, hand-off or check target for one grade (default `stresa_mfnr`) |
 
-The grade's targets against the thirteenth full run, with the four-word
-drain, are listed below where they differ from the product's.
+The grade's targets against the fourteenth full run are listed below where they differ from the product's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at func SS after routing | met; the routed ECO aims at +20 ps | +17.0 ps (lane write data into sum-store macro 7, an estimate on the macros' typical views) | thirteenth full run, `slack` |
-| Hold, every corner and mode | met | +6.2 ps FF, +16.8 TT, +31.7 SS | thirteenth full run, `slack` |
-| Slew at SS | at most 0.32 ns | worst 0.2911 ns, none over | thirteenth full run, `electrical` |
-| Clock insertion delay, every corner | at most 350 ps | 267.6 to 320.8 ps SS, 201.9 to 245.5 TT, 167.1 to 205.9 FF | thirteenth full run, `make clock-tree-figures GRADE=stresa_mfnr_1200` |
-| Clock skew, every corner | at most 80 ps | 53.2 ps SS, 43.6 TT, 38.8 FF | thirteenth full run, same |
-| core_clk port-register skew | at most 41.65 ps (5% of 833) | 12.2 ps SS, 10.5 TT, 10.0 FF | thirteenth full run, `clocks` |
-| Clock-pin slew | at most 60 ps | 44.1 ps TT | thirteenth full run, `clocks` |
-| SLVT share of logic instances | at most 25% | 6.78% | thirteenth full run, `make slvt-share` |
-| Static IR drop per rail, 5.5 and 2.2 mW macros | at most 3% | 2.62% VDD, 2.62% VSS | thirteenth full run, `ir` |
-| Idle cell power against full load | at most 15% | 4.4% (2.462 of 56.464 mW) | thirteenth full run, `make idle-power GRADE=stresa_mfnr_1200` |
-| Grid share of M6 and M7 tracks | at most 35% | 29.7% M6, 33.8% M7 | thirteenth full run, `make grid-share` |
-| Power, whole workload | none | 112.00 mW (48.57 macros, 63.42 cells) | thirteenth full run, `power` |
-| Throughput | at most 128 core cycles a tile | 128 | thirteenth full run, `bench` |
+| Setup at func SS after routing | met; the routed ECO aims at +20 ps | +21.5 ps (Wiener lane distance stage) | fourteenth full run, `slack` |
+| Hold, every corner and mode | met | +4.2 ps FF, +16.8 TT, +31.2 SS | fourteenth full run, `slack` |
+| Slew at SS | at most 0.32 ns | worst 0.2871 ns, none over | fourteenth full run, `electrical` |
+| Clock insertion delay, every corner | at most 350 ps | 266.4 to 325.8 ps SS, 200.5 to 251.4 TT, 165.5 to 212.6 FF | fourteenth full run, `make clock-tree-figures GRADE=stresa_mfnr_1200` |
+| Clock skew, every corner | at most 80 ps | 59.3 ps SS, 50.9 TT, 47.0 FF | fourteenth full run, same |
+| core_clk port-register skew | at most 41.65 ps (5% of 833) | 18.8 ps SS, 18.0 TT, 17.8 FF | fourteenth full run, `clocks` |
+| Clock-pin slew | at most 60 ps | 43.4 ps TT | fourteenth full run, `clocks` |
+| SLVT share of logic instances | at most 25% | 6.76% | fourteenth full run, `make slvt-share` |
+| Static IR drop per rail, 5.5 and 2.2 mW macros | at most 3% | 2.61% VDD, 2.62% VSS | fourteenth full run, `ir` |
+| Idle cell power against full load | at most 15% | 4.4% (2.466 of 56.530 mW) | fourteenth full run, `make idle-power GRADE=stresa_mfnr_1200` |
+| Grid share of M6 and M7 tracks | at most 35% | 29.7% M6, 33.8% M7 | fourteenth full run, `make grid-share` |
+| Power, whole workload | none | 112.06 mW (48.57 macros, 63.49 cells) | fourteenth full run, `power` |
+| Throughput | at most 128 core cycles a tile | 128 | fourteenth full run, `bench` |
 
 ## RTL freeze
 
@@ -103,32 +105,32 @@ failing test, named in its commit.
 
 ## Targets
 
-Each target is listed below with the thirteenth full run's figure for
-the product, with the four-word drain. Its database is release 1.3.1's,
-byte for byte, and every figure equals the twelfth run's.
+Each target is listed below with the fourteenth full run's figure for
+the product.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput (bench_tile_cycles) | at most 128 | 128.00 | thirteenth full run, `bench` |
-| Setup, func and shift, every corner, routed | no negative slack | +20.1 ps at SS (func, row DFT partial products) | thirteenth full run, `slack` |
-| Hold, func and shift, every corner, routed | no negative slack | +6.8 ps at FF (s_axis input), +22.3 ps at SS | thirteenth full run, `slack` |
-| Clock insertion delay, every corner | at most 350 ps | 258.5 to 320.4 ps SS, 196.4 to 246.4 ps TT, 163.7 to 207.4 ps FF | thirteenth full run, `make clock-tree-figures` |
-| Clock skew, every corner | at most 80 ps | 61.9 ps SS, 50.0 ps TT, 43.7 ps FF | thirteenth full run, `make clock-tree-figures` |
-| Port-register skew, func | at most 45 ps (core_clk), 62.5 ps (fab_clk) | 21.3 ps core_clk, 4.4 ps fab_clk, at SS | thirteenth full run, `clocks` |
-| Clock-pin slew at TT | at most 60 ps | 47.0 ps | thirteenth full run, `clocks` |
-| Slew at SS | at most 0.32 ns | worst 0.287 ns, none over | thirteenth full run, `electrical` |
-| Output transition (SDC, every corner) | 80 ps streams and tile_ready, 200 ps scan_out | 21.7 ps m_axis_tvalid at TT, none over at any corner | thirteenth full run, `electrical` |
-| SLVT share of logic instances | at most 25% | 2.97% | thirteenth full run, `make slvt-share` |
-| Full-load cell power at TT | none of its own | 50.959 mW of cells; 101.39 mW with the macros over the whole workload | thirteenth full run, `make power-breakdown`, `power` |
-| Standard-cell area | none of its own | 13,674 um2 | thirteenth full run, `placement` |
-| Idle cell power against full load | at most 15% | 4.2% (2.124 of 50.958 mW) | thirteenth full run, `make idle-power` |
-| Grid share of M6 and M7 tracks | at most 35% each | 29.7% (M6), 33.8% (M7) | thirteenth full run, `make grid-share` |
-| Static IR drop per rail | at most 3% | 2.33% VDD, 2.49% VSS (17.4 mV) | thirteenth full run, `ir` |
-| No M8, M9, V7 or V8 shapes in the GDS | none | none | thirteenth full run, `make gds-layers` |
-| Utilisation | 52% at the floorplan | 51.7% routed, taps included | thirteenth full run, `placement` |
-| Die area (frozen outline) | 50,390 to 50,400 um2 | 50,395.1 um2 | thirteenth full run, `goals` |
-| Standard cells | about 100,000 planned (specification, section 3.7), 150,000 allowed | 96,003 after synthesis, 97,153 placed with the spares | thirteenth full run, `size` and `placement` |
-| Spare cells (specification, section 9.1) | about 1% of logic, every placed cell within 30 um of a group | 943 in 41 groups, 0.97% of 97,153 logic instances, farthest cell 24.9 um | thirteenth full run, `make spare-grid` |
+| Throughput (bench_tile_cycles) | at most 128 | 128.00 | fourteenth full run, `bench` |
+| Setup, func and shift, every corner, routed | no negative slack | +20.0 ps at SS (func, Wiener weight normalisation) | fourteenth full run, `slack` |
+| Hold, func and shift, every corner, routed | no negative slack | +8.3 ps at FF (row DFT), +23.6 ps at SS | fourteenth full run, `slack` |
+| Clock insertion delay, every corner | at most 350 ps | 256.5 to 320.4 ps SS, 194.8 to 246.8 ps TT, 161.9 to 208.2 ps FF | fourteenth full run, `make clock-tree-figures` |
+| Clock skew, every corner | at most 80 ps | 64.0 ps SS, 52.0 ps TT, 46.3 ps FF | fourteenth full run, `make clock-tree-figures` |
+| Port-register skew, func | at most 45 ps (core_clk), 62.5 ps (fab_clk) | 23.1 ps core_clk, 3.4 ps fab_clk, at SS | fourteenth full run, `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 47.3 ps | fourteenth full run, `clocks` |
+| Slew at SS | at most 0.32 ns | worst 0.288 ns, none over | fourteenth full run, `electrical` |
+| Output transition (SDC, every corner) | 80 ps streams and tile_ready, 200 ps scan_out | 20.5 ps m_axis_tuser[9] at TT, none over at any corner | fourteenth full run, `electrical` |
+| SLVT share of logic instances | at most 25% | 3.01% | fourteenth full run, `make slvt-share` |
+| Full-load cell power at TT | none of its own | 50.976 mW of cells; 101.41 mW with the macros over the whole workload | fourteenth full run, `make power-breakdown`, `power` |
+| Standard-cell area | none of its own | 13,675 um2 | fourteenth full run, `placement` |
+| Idle cell power against full load | at most 15% | 4.2% (2.129 of 50.974 mW) | fourteenth full run, `make idle-power` |
+| Grid share of M6 and M7 tracks | at most 35% each | 29.7% (M6), 33.8% (M7) | fourteenth full run, `make grid-share` |
+| Static IR drop per rail | at most 3% | 2.33% VDD, 2.49% VSS (17.4 mV) | fourteenth full run, `ir` |
+| No M8, M9, V7 or V8 shapes in the GDS | none | none | fourteenth full run, `make gds-layers` |
+| Kit tip spacing on M2 and M3 (S.1 to S.5), whole die | none under | none | fourteenth full run, `make short-edge-gaps` |
+| Utilisation | 52% at the floorplan | 51.7% routed, taps included | fourteenth full run, `placement` |
+| Die area (frozen outline) | 50,390 to 50,400 um2 | 50,395.1 um2 | fourteenth full run, `goals` |
+| Standard cells | about 100,000 planned (specification, section 3.7), 150,000 allowed | 96,003 after synthesis, 97,179 placed with the spares | fourteenth full run, `size` and `placement` |
+| Spare cells (specification, section 9.1) | about 1% of logic, every placed cell within 30 um of a group | 943 in 41 groups, 0.97% of 97,179 logic instances, farthest cell 24.9 um | fourteenth full run, `make spare-grid` |
 
 The release 1.3 aims against release 1.2 are listed below, from
 `make power-breakdown` (`runs/power_breakdown_release_1_2.txt` and
@@ -160,7 +162,7 @@ transition limits, the flow from synthesis to GDS with 943 fixed spare
 cells and a routed ECO that routes only its changed nets, the metal-only
 ECO stage with its drill, the sign-off, the timing models, the scan chains
 stitched along the clock tree, the routed ECO's threshold recovery and
-the full-load power breakdown. In the thirteenth full run the sign-off of
+the full-load power breakdown. In the fourteenth full run the sign-off of
 each level passed size, structure, design, bench, coverage, crossings,
 equivalence, the RTL comparison, gate-level simulation, placement, macros,
 grid, power, IR drop, routing, DRC, LVS, parasitics, corners, slack,
@@ -169,26 +171,28 @@ wrote its figures to `runs/signoff.csv`, which holds both levels' figures
 of that run. The own checks of both levels passed the four-state reset simulation,
 the scan shift simulation through all 16 chains, the SLVT share, idle
 power, the power breakdown, the grid share, the clock tree figures at every corner, the M8 and
-M9 check, the ECO wire comparison and the spare-cell rule, each with its
-failing case. The metal-only drill passed its instance, wire and
+M9 check, the ECO wire comparison, the spare-cell rule and the tip spacing
+check, each with its failing case. The metal-only drill passed its instance, wire and
 base-layer comparisons with the release and its bench, and its own
 sign-off gave SIGNOFF PASS with 29 checks, frozen and equivalence among
 them, in a run that recorded its figures (`runs/metal_eco_drill.rst`).
 
 Open or thin:
 
-- The grade's setup at func SS is +17.0 ps after routing, on the lane's
-  write data into sum-store macro 7 (an estimate on the macros' typical
-  views), under the 20 ps floor that the routed ECO keeps for a later
-  metal-only change. In the ECO's own view that path was above the floor.
+- The sign-off's drc check reads 105 of the die's 522 windows of 10 um
+  in each run, and its deck does not measure the kit's M1 to M3 tip
+  spacing rules S.2 and S.5 (pending row `short-edge-gaps`, reason
+  'tool:'). The own tip spacing check reads M2 and M3 of the whole die.
+  No run of the kit's deck over the whole die has been made, so every
+  other rule is checked only in the sampled windows.
 - The routed ECO's driver sizing reads only the nets that the slew repair
   left unchanged, since only they carry the extraction in the ECO, and
   leaves nets driven by registers or dont_touch cells to the repair. The
   nets that the repair and the hold buffers change are timed first by
   the sign-off's extraction.
-- In release 1.3.1, setup at func SS is +20.1 ps after routing, in the
-  row DFT, 0.1 ps above the 20 ps floor that the routed ECO keeps for a
-  later metal-only change. The drill's change on the output stream was
+- The product's setup at func SS is +20.0 ps after routing, in the
+  Wiener lane's weight normalisation, 0.04 ps above the 20 ps floor that
+  the routed ECO keeps for a later metal-only change. The drill's change on the output stream was
   last run on release 1.3 and ended at +9.4 ps, on its own new logic
   (`runs/tenth_full_run.rst`, section 7).
 - The routed ECO's threshold recovery reads the slack again before each of
@@ -236,7 +240,7 @@ Open or thin:
 - The ECO's clock changes are local rules for this tree. Port registers
   more than 30 ps after their clock's mean move up one buffer only where
   that buffer's driver stands within 10 um, and the latest gated groups
-  lose one buffer level. In the twelfth and thirteenth runs neither rule
+  lose one buffer level. In the twelfth to fourteenth runs neither rule
   found a register to move at either level.
 - The metal-only drill's spare register is off the scan chains, and the
   metal-only stage times the func mode at SS and FF only

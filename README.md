@@ -15,15 +15,15 @@ with cells coloured by unit, the SRAM macros in dark grey and the M6 and
 M7 straps in pale colours below the cells. `make layout-picture` draws it
 (`scripts/unit_boxes.py`, then `scripts/unit_picture.py`).
 
-**Status: both levels, the product (`stresa_mfnr`) and the 1.2 GHz grade
-(`stresa_mfnr_1200`), are signed off at e59bd3a.** The fourteenth full
+**Status: release 1.3.2 (e59bd3a) is signed off at both levels, the
+product (`stresa_mfnr`) and the 1.2 GHz grade (`stresa_mfnr_1200`).** The fourteenth full
 run (record `runs/fourteenth_full_run.rst`) was one `make signoff
 SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder,
 started at 563f28b and started again at e59bd3a, which reused synthesis
 to the clock tree and rebuilt both levels from the global route. It gave
 SIGNOFF PASS at both levels (28 checks passed at each) and passed every
 own check with its failing case. The target figures below come from that
-run.
+run. Releases 1.0 to 1.3.1 stay buildable from their commits.
 
 The final GDS of every release up to 1.3.1 draws the core_clk pin 48 nm
 wide on M5, which breaks the kit's rule M5.W.3 (no M5 width of an even
@@ -415,6 +415,22 @@ against 9fa7e53:
   (378be7e). At the grade it sized one BUFx2, which took the twelfth run's
   one slew miss from 0.3384 ns to under the limit.
 
+Release 1.3.2 is the design at commit e59bd3a, built by the fourteenth
+full run (`runs/fourteenth_full_run.rst`), one `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder,
+started at 563f28b and started again at e59bd3a from the global route.
+Both levels gave SIGNOFF PASS (28 checks, the record written) and every
+own check passed. In the same clone `signoff run --release` gave SIGNOFF
+PASS with 29 checks at each level, and `make -j3 handoff` built the
+product's views. What changed against c15e861:
+
+- The core_clk pin is 24 nm wide on M5, the track width, instead of
+  48 nm, which broke the kit's rule M5.W.3 (563f28b).
+- The global route keeps wires 25 nm from the grid's M3 via pads with
+  routing blockages that the final stage removes (e59bd3a).
+- `make short-edge-gaps` measures the kit's M2 and M3 tip spacing over
+  the whole die, among the own checks (72901c9).
+
 ### Metal-only ECO
 
 A change after tape-out is written as a change script in the form of
@@ -433,8 +449,8 @@ like `signoff/stresa_mfnr_drill.toml`. The drill itself, tile parity on
 m_axis_tuser[11], is described in section 9.3 of the specification and
 recorded in `runs/metal_eco_drill.rst`. It is not a product change, and
 it stays outside `make signoff` and CI. It last ran at 30c23e8, on release
-1.3's final database, and was not run on release 1.3.1's layout, to
-which its patch still applies.
+1.3's final database, and was not run on the layouts of releases 1.3.1
+and 1.3.2, to which its patch still applies.
 
 ## Tools
 

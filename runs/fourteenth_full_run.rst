@@ -134,7 +134,19 @@ The product's setup path is now in the Wiener lane's weight normalisation
 distance stage. The grade is above the 20 ps floor of its routed ECO
 again, so the project's pending row for that floor is removed.
 
-4 Not checked
+4 Release runs
+==============
+
+In the same clone, after the run, ``signoff run --release`` gave SIGNOFF
+PASS with 29 checks at each level (``--out build/signoff/release_product``
+and ``release_grade``), with ``runs/signoff.csv`` compared. ``make -j3
+handoff`` built the product's views, with the GDS layer and SDC read-back
+checks passing, and ``make model-check`` passed all 451 figures
+(``model_check.txt``), with ``model-check-fault`` failing as it must. Its
+port figures at func SS are +213.6 ps on the output stream and +144.0 ps
+on scan_out.
+
+5 Not checked
 =============
 
 The tip spacing check covers M2 and M3 only. M1 is left out because the

@@ -594,19 +594,19 @@ Stresa-MFNR burst merge specification. ``make handoff GRADE=stresa_mfnr_1200``
 writes its views into ``build/stresa_mfnr_1200/handoff`` under the
 product's file names.
 
-The grade signs off with the product in the thirteenth full run
-(runs/thirteenth_full_run.rst), and its views and timing models were built
+The grade signs off with the product in the fourteenth full run
+(runs/fourteenth_full_run.rst), and its views and timing models were built
 from that run and passed the model check (runs/model_check_1200.txt). The
 drain's output stage has a clock branch of its own, so the m_axis
-registers arrive with the other port registers, at most 12.2 ps from
+registers arrive with the other port registers, at most 18.8 ps from
 their mean at SS. The grade's figures from that run are listed below.
 
 .. code-block:: text
 
-   Figure                          Grade, thirteenth run
-   Power, whole workload at TT     112.00 mW (48.57 mW macros)
-   Static IR drop, worst rail      2.62% (18.4 mV)
-   m_axis output slack at SS       +102.3 ps
-   scan_out slack at SS (func)     +169.4 ps
-   Latest core_clk sink at SS      320.8 ps
-   core_clk skew SS / TT / FF      53.2 / 43.6 / 38.8 ps
+   Figure                          Grade, fourteenth run
+   Power, whole workload at TT     112.06 mW (48.57 mW macros)
+   Static IR drop, worst rail      2.62% (18.3 mV)
+   m_axis output slack at SS       +113.9 ps
+   scan_out slack at SS (func)     +166.6 ps
+   Latest core_clk sink at SS      325.8 ps
+   core_clk skew SS / TT / FF      59.3 / 50.9 / 47.0 ps

@@ -101,7 +101,7 @@ over the grid's M3 via pads, in fourteenth_full_run.rst. The routed ECO that rou
 changed nets is recorded in eco_routing.rst, the CI time in ci_time.rst,
 the metal-only ECO drill in metal_eco_drill.rst, and the table of the
 model check of the fourteenth run's product views in model_check.txt, which ``make
-model-check`` writes, with the grade's (second run) in model_check_1200.txt. The full-load power tables of the eighth, ninth and
+model-check`` writes, with the grade's, of the fourteenth run, in model_check_1200.txt. The full-load power tables of the eighth, ninth and
 tenth runs, which ``make power-breakdown`` writes, are
 power_breakdown_release_1_2.txt, power_breakdown_ninth_run.txt and
 power_breakdown_release_1_3.txt, with the twelfth run's in

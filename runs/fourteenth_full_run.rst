@@ -144,7 +144,11 @@ handoff`` built the product's views, with the GDS layer and SDC read-back
 checks passing, and ``make model-check`` passed all 451 figures
 (``model_check.txt``), with ``model-check-fault`` failing as it must. Its
 port figures at func SS are +213.6 ps on the output stream and +144.0 ps
-on scan_out.
+on scan_out. ``make -j3 handoff GRADE=stresa_mfnr_1200`` built the grade's
+views, and ``make model-check GRADE=stresa_mfnr_1200`` passed all 451
+figures (``model_check_1200.txt``), with +113.9 ps on the output stream
+and +166.6 ps on scan_out at func SS, with its failing case failing as it
+must.
 
 5 Not checked
 =============

@@ -421,8 +421,9 @@ SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder,
 started at 563f28b and started again at e59bd3a from the global route.
 Both levels gave SIGNOFF PASS (28 checks, the record written) and every
 own check passed. In the same clone `signoff run --release` gave SIGNOFF
-PASS with 29 checks at each level, `make -j3 handoff` built the
-product's views, and `make model-check` passed all 451 figures on them.
+PASS with 29 checks at each level, and `make -j3 handoff` built both
+levels' views, on which `make model-check` passed all 451 figures at each
+level.
 What changed against c15e861:
 
 - The core_clk pin is 24 nm wide on M5, the track width, instead of
